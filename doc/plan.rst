@@ -1,0 +1,639 @@
+========================
+Kenton-HRE specification
+========================
+
+1 Design overview
+=================
+
+Kenton-HRE is the receive-side header rewrite engine of a CXL 3 port-based-routing
+switch, serving eight x8 ports at 1.0 GHz in ASAP7. Each link layer delivers CRC-checked
+256-byte flits as 64-byte beats, at most one a cycle. The engine looks up the egress
+port and class of every request header, rewrites the source and destination IDs of
+headers that enter on an edge port, replaces the flit CRC and passes the flit to the
+switch core with one route field per slot position. There is no backpressure, so every
+forwarded beat leaves a fixed number of cycles after it arrives.
+
+The hardened partition ``hre_port`` serves one port and is placed eight times, as
+``u_port0`` to ``u_port7``, under the top level ``kenton_hre``. The top adds the AXI4-Lite
+slave, the table master, per-port counters and idle detectors, and the reset
+synchronizers. Its ports, registers and access rules are given in the Kenton-HRE
+interface specification. The planned size is about 218,000 placed cells and 48 SRAM
+macros (section 13).
+
+The units are listed in the following table. The package ``hre_pkg`` holds shared
+constants and types.
+
+==================  =========  =========  ==============================================
+Unit                Level      Clock      Function
+==================  =========  =========  ==============================================
+hre_port            partition  clk        pipeline registers, clock gates, wiring
+hre_parser          partition  clk        slot decode, payload count, flit enable and mode
+hre_lookup          partition  clk        one per lane, translation and routing reads
+hre_table_port      partition  clk        table and CONTROL access, free-cycle arbitration
+hre_rewrite         partition  clk        SPID and DPID crossbar
+hre_crc             partition  clk        CRC-64 partial map, fold and insertion
+hre_feedthrough     partition  clk        station F1 for the other row's port
+hre_sram_256x32     partition  clk        wrapper of ``fakeram7_256x32``
+hre_sram_256x64     partition  clk        wrapper of ``fakeram_256x64``
+hre_clock_gate      partition  clk        wrapper of ``ICGx1_ASAP7_75t_R``
+kenton_hre          top        clk, aclk  partitions, die pins, read-data OR buses
+hre_axi_slave       top        aclk       AXI4-Lite slave, one transfer at a time
+hre_csr             top        aclk       global registers, handshake to the table master
+hre_table_master    top        clk        table, CONTROL and counter access
+hre_counters        top        clk        one per port, 48-bit flit and status counters
+hre_idle            top        clk        one per port, receive idle detector
+hre_reset_sync      top        clk, aclk  one per reset domain
+hre_sync            top        clk, aclk  two-flop synchronizer
+==================  =========  =========  ==============================================
+
+2 Flit layout
+=============
+
+2.1 Beats and slots
+-------------------
+
+A flit is 256 bytes long and is delivered as exactly four beats of 64 bytes. Flit byte
+n is byte n mod 64 of beat n / 64 (integer division), and byte i of a beat is
+``data[8*i+7:8*i]``. The ``start`` signal marks beat 0. The flit bytes are used as shown
+in the following table.
+
+=============  ====================  =============================================
+Flit bytes     Content               Treatment
+=============  ====================  =============================================
+0 to 1         flit header           passed unchanged
+2 to 15        slot 0                parsed
+16s to 16s+15  slot s, s = 1 to 14   parsed
+240 to 241     credit return         passed unchanged
+242 to 249     CRC                   replaced (section 5)
+250 to 255     FEC                   set to zero
+=============  ====================  =============================================
+
+Slot position p (0 to 3) of beat k holds slot 4k + p. Position 0 of beat 0 begins at
+flit byte 2, and position 3 of beat 3 (bytes 240 to 255) is not a slot. A beat therefore
+carries up to four slots, and a flit carries 15.
+
+2.2 Header slot format
+----------------------
+
+Byte 0 of a slot holds the slot code in bits [3:0]. The codes that mark a header are
+listed in the following table, and any other code marks a slot that is not a header.
+
+====  ===========  ====================  =============
+Code  Name         Kind, ID              Payload slots
+====  ===========  ====================  =============
+0x1   MEM_REQ      0, LD-ID              0
+0x2   MEM_DATA     0, LD-ID              4
+0x3   CACHE_REQ    1, cache ID           0
+0x4   CACHE_DATA   1, cache ID           4
+====  ===========  ====================  =============
+
+The fields of a header slot are given in the following table, with bytes counted from
+the slot's first byte. Every bit not named here passes unchanged.
+
+==========  ====  ======  ==========================================
+Field       Byte  Bits    Notes
+==========  ====  ======  ==========================================
+code        0     [3:0]   bits [7:4] unchanged
+SPID[7:0]   1     [7:0]
+SPID[11:8]  2     [3:0]   bits [7:4] unchanged
+DPID[7:0]   3     [7:0]
+DPID[11:8]  4     [3:0]   bits [7:4] unchanged
+ID[6:0]     5     [6:0]   LD-ID or cache ID, bit 7 unchanged
+==========  ====  ======  ==========================================
+
+2.3 Payload slots
+-----------------
+
+A MEM_DATA or CACHE_DATA header is followed by exactly four payload slots. They are
+counted in slot order across beats and flits, so slot 14 is followed by slot 0 of the
+next flit. A payload slot is never parsed, whatever its code bits hold, and a data
+header code in a payload slot is payload. The count belongs to the port and is zero
+after a core reset and after any discarded beat (Kenton-HRE interface specification,
+section 4). A data header that overruns is still followed by its four payload slots.
+
+3 Function
+==========
+
+3.1 Per header
+--------------
+
+Each port works in edge or fabric mode, set by its CONTROL register. The outcome for
+each header is given in the following table. Every header takes a lane except an
+overrun, so misses and fabric headers count against the lookup schedule of section 4.
+
+===================  ====================  ===========  ==================  =======  ===========
+Case                 SPID and DPID         Translation  Routing read        Status   Port, class
+===================  ====================  ===========  ==================  =======  ===========
+edge, VALID = 1      replaced by entry's   read         by entry's DPID     ROUTED   from entry
+edge, VALID = 0      unchanged             read         none                MISS     0, 0
+fabric               unchanged             none         by header's DPID    ROUTED   from entry
+overrun              unchanged             none         none                OVERRUN  0, 0
+===================  ====================  ===========  ==================  =======  ===========
+
+3.2 Tables
+----------
+
+The translation table (256 x 32 bits) is addressed by {kind, ID[6:0]}, so LD-IDs and
+cache IDs have separate rows, and the routing table (4,096 x 8 bits) by DPID. The entry
+fields are given in the following table.
+
+===========  ========  =================================================
+Table        Bits      Field
+===========  ========  =================================================
+translation  [11:0]    SPID written into the header
+translation  [23:12]   DPID written into the header and used for routing
+translation  [24]      VALID, 0 gives a miss
+translation  [31:25]   stored and read back, not used
+routing      [4:0]     egress port
+routing      [7:5]     class
+===========  ========  =================================================
+
+3.3 Route field
+---------------
+
+The core side carries one 11-bit route field for each slot position p of the beat, in
+``coreN_route[11p+10:11p]``. Its bits are given in the following table.
+
+=======  =========================================
+Bits     Field
+=======  =========================================
+[0]      valid, 1 for a header slot
+[5:1]    egress port
+[8:6]    class
+[10:9]   status, 0 ROUTED, 1 MISS, 2 OVERRUN
+=======  =========================================
+
+Every position that holds no header (a payload slot, a slot with another code, or
+position 3 of beat 3) carries 0 in all 11 bits.
+
+4 Lookup schedule and overrun
+=============================
+
+A header arrives in the cycle in which its beat is held in P2. Headers are served in
+arrival order, by beat and then by slot position. In each cycle up to ``HEADER_LANES``
+headers are issued, the oldest first. A header that cannot be issued within S cycles of
+its arrival is an overrun. It takes no lane, passes unchanged with status OVERRUN, and
+the headers behind it keep their order.
+
+The schedule is defined exactly by the following walk over the headers of a port in
+arrival order. Let a be the header's arrival cycle and f the earliest cycle, not before
+the last issue, in which fewer than ``HEADER_LANES`` headers have been issued. The
+candidate cycle is t = max(a, f). If t > a + S the header is an overrun and f does not
+change, otherwise the header is issued in cycle t. The window S and the traffic that
+runs at line rate are given in the following table.
+
+============  =====  ==========================================================
+HEADER_LANES  S      Line rate without overrun
+============  =====  ==========================================================
+2             2      any beat with up to two headers, and short bursts of three
+                     or four headers in a beat
+1             5      any flit of up to four headers, including slots 11 to 14
+                     followed by slots 0 to 3 of the next flit
+============  =====  ==========================================================
+
+The following table works through a flit at ``HEADER_LANES`` = 2 with request headers
+in slots 1 to 11 and no gaps, beat 0 arriving in cycle a.
+
+====  =======  ==============  =========================  ==================
+Beat  Arrival  Header slots    Issue cycles               Overrun
+====  =======  ==============  =========================  ==================
+0     a        1, 2, 3         a, a, a+1                  none
+1     a+1      4, 5, 6, 7      a+1, a+2, a+2, a+3         none
+2     a+2      8, 9, 10, 11    a+3, a+4, a+4, none        slot 11
+====  =======  ==============  =========================  ==================
+
+Slot 11 would be issued in cycle a+5, after its window ends at a+4, so it passes
+unchanged with route field 0x401.
+
+The second example is the worst burst at ``HEADER_LANES`` = 1. Slot 11 arrives with
+beat 2 in cycle a, slots 12 to 14 with beat 3 in cycle a+1, and slots 0 to 3 of the
+next flit with its beat 0 in cycle a+2. One header is issued per cycle, in cycles a to
+a+7, so slot 3 of the second flit is issued at a+7 = (a+2) + 5. This burst sets S = 5.
+
+5 CRC
+=====
+
+Every forwarded flit gets a new CRC with the parameters given in the following table.
+
+===============  ==========================================================
+Parameter        Value
+===============  ==========================================================
+polynomial       0x42F0E1EBA9EA3693 (CRC-64/ECMA-182)
+initial value    0
+reflection       none, each byte is taken most significant bit first
+final XOR        none
+coverage         flit bytes 0 to 241 after rewriting, in byte order
+placement        byte 242 = CRC[63:56], and so on to byte 249 = CRC[7:0]
+FEC              bytes 250 to 255 = 0
+check value      0x6C40DF5F0B497347 over the ASCII string "123456789"
+===============  ==========================================================
+
+The RTL computes the CRC one beat at a time with linear maps. Let M be the map from a
+512-bit beat to the CRC of that beat from a zero state, A512 the matrix that advances a
+CRC state by 512 zero bits, and B112 the inverse of the matrix that advances it by 112
+zero bits. The state is zero before beat 0, and each beat k updates it as
+S(k+1) = A512 S(k) xor M(beat k). Bytes 50 to 63 of beat 3 (flit bytes 242 to 255) are
+masked to zero before M is applied. These are 112 zero bits, so S(4) is the CRC of
+bytes 0 to 241 advanced by 112 bits, and the CRC is B112 S(4).
+
+M is computed in the stage before P8. In the stage before P9 the state is updated for
+beats 0 to 2, and for beat 3 the CRC is formed directly as
+(B112 A512) S(3) xor B112 M(beat 3). Both products are fixed matrices applied in
+parallel, so each CRC bit is an XOR of at most 128 terms (about seven levels) and the
+fold fits one stage.
+
+6 Pipeline and latency
+======================
+
+The partition pipeline is listed stage by stage in the following table. A stage is
+named by its register, and the work is done in the cycle before the register captures.
+
+==========  ==========  ============  ======================================================
+HL = 2      HL = 1      Register      Work in the cycle before it
+==========  ==========  ============  ======================================================
+P1          P1          receive       capture ``rx_*``, data gated by ``rx_valid``
+P2          P2          parse         slot decode, payload count, field extraction,
+                                      enable and mode sampled per flit, discard
+P3 to P6    P3 to P9    lookup        header issue at ages 0 to S, translation and
+                                      routing reads, results into the beat's entry
+P7          P10         rewrite       crossbar writes SPID and DPID
+P8          P11         CRC partial   512-to-64 map of the rewritten beat
+P9          P12         output        state update, CRC and FEC insertion in beat 3,
+                                      drives ``core_*``
+F1          F1          feedthrough   in the other row's partition
+==========  ==========  ============  ======================================================
+
+A header issued in cycle c presents its translation address to the lane's 256x32 SRAM
+during c, from the stage that holds its beat, and the SRAM latches it at the end of c.
+The entry comes out during c+1 and is registered as the translation result. In the same
+cycle it drives the routing SRAM address (the entry's DPID on an edge port, the
+header's on a fabric port), the design's only SRAM-to-SRAM path. The routing row comes
+out during c+2 and its byte, selected by DPID[2:0], is registered at the end of c+2.
+Both results go into the result entry that travels with the beat.
+
+A header that arrives in cycle a is issued at a+S at the latest, so its translation
+result is registered at the end of a+S+1. Its beat is then in stage P(S+4), so the
+crossbar works in that stage's cycle and writes P(S+5). The route result is registered
+one cycle later and reaches the output with the beat. The partition therefore has
+2 + (S + 2) + 3 = 7 + S stages, and the die-pin latency adds one F1 station. The
+resulting latency is given in the following table.
+
+============  =====  ================  ==  ======================
+HEADER_LANES  S      Partition stages  F1  Die pin to die pin
+============  =====  ================  ==  ======================
+2             2      9                 1   10 cycles
+1             5      12                1   13 cycles
+============  =====  ================  ==  ======================
+
+Latency counts clock edges from the cycle in which a beat is on the ``rxN`` pins to the
+cycle in which it is on the ``coreN`` pins. Every port passes exactly one F1 station,
+even ports after their own partition and odd ports before it, so latency is the same on
+every port. The translation result is registered because the typical-only SRAM view
+carries a 10% derate, which leaves no margin on a path from the SRAM output through the
+crossbar. That costs one stage, and the parallel CRC fold saves one.
+
+7 Memories and table access
+===========================
+
+7.1 SRAMs
+---------
+
+Each lane holds its own copy of both tables in the SRAMs listed in the following table.
+
+===========  ===============  ===============  ========  ===========  ===========  =============
+Table        Macro            Wrapper          Per lane  HL = 2       HL = 1       Size (um)
+===========  ===============  ===============  ========  ===========  ===========  =============
+translation  fakeram7_256x32  hre_sram_256x32  1         2            1            8.36 x 42.0
+routing      fakeram_256x64   hre_sram_256x64  2         4            2            16.72 x 42.0
+===========  ===============  ===============  ========  ===========  ===========  =============
+
+The design holds 48 macros at ``HEADER_LANES`` = 2 and 24 at 1. The routing table is
+split by address as follows. DPID[11] selects the SRAM, and only that SRAM is enabled
+for a lookup. DPID[10:3] is the row, and the entry is ``row[8*DPID[2:0] +: 8]``.
+
+Read data is valid in the cycle after a read with ``ce_in`` = 1 and is unknown after a
+cycle without one, so read data is used only in the cycle after its read. The macros
+have no write mask, so a write replaces a whole row. SRAM contents are not reset.
+
+7.2 Table access in the partition
+---------------------------------
+
+Software reaches the tables through the top's table master and the partition's
+``tbl_*`` port. For the routing table ``tbl_addr`` is the word DPID[11:2], so
+``tbl_addr[9]`` selects the SRAM, ``tbl_addr[8:1]`` is the row and ``tbl_addr[0]``
+selects the 32-bit half of the row. For the translation table ``tbl_addr[7:0]`` is the
+row. An access is served as follows.
+
+* A CONTROL access (``tbl_sel`` = 2) is applied at once and acknowledged in the next
+  cycle, without a free cycle.
+* A table read reads lane 0's SRAM in a free cycle and returns the 32-bit word.
+* A table write reads lane 0's row in a free cycle, replaces the bytes enabled by
+  ``tbl_wstrb``, and writes the row to that SRAM in every lane in one cycle in which no
+  lane reads it. It is acknowledged after the write.
+
+A free cycle for an SRAM is a cycle in which no lane reads it, and lookups always have
+priority. What a waiting access sees at the ports, including its limit, is given in the
+Kenton-HRE interface specification, section 8. A pending access holds the root clock
+gate open, and the table port drives an SRAM only in a cycle in which its own pending
+flag holds the gate open, so an SRAM is never written on a stopped clock. A core reset
+aborts an access, and nothing is written unless the write cycle has already happened.
+
+8 Clocks, resets and clock gating
+=================================
+
+8.1 Clocks
+----------
+
+The clocks are given in the following table.
+
+=====  ========  =========  ==========  ==============================================
+Clock  Port      Mode func  Mode shift  Notes
+=====  ========  =========  ==========  ==============================================
+clk    clk       1.0 ns     10 ns
+aclk   axi_clk   2.0 ns     10 ns       synchronous, rises with every other ``clk``
+                                        edge, either phase
+=====  ========  =========  ==========  ==============================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Timing uses a 5%
+early and late derate on cells and nets, and 10% on the SRAMs because their views are
+typical only. The two clocks are timed as synchronous. Every signal from ``clk`` to
+``aclk`` is held until the other side acknowledges it, so the function does not depend
+on which ``clk`` edges ``aclk`` rises with.
+
+8.2 Resets
+----------
+
+The two reset pins are asynchronous and active low. Each is sampled in its own domain
+by ``hre_reset_sync``, a two-flop synchronizer followed by a short hold chain, and the
+synchronized reset stays asserted for at least 4 ``clk`` cycles (core) or 2 ``aclk``
+cycles (AXI) after the synchronizer sees the pin released. Every register uses a
+synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one.
+Data-path registers and SRAM contents are not reset. The synchronized core reset is
+registered into the ``aclk`` domain for the AXI slave, and each partition registers its
+``rst_n`` input once before use. What each reset clears is given in the following
+table.
+
+=========  ======  =============================================================
+Pin        Domain  Cleared or set while asserted
+=========  ======  =============================================================
+rst_n      clk     partition valid, start and control registers, CONTROL (every
+                   port disabled), payload counts, counters and the snapshot,
+                   idle detectors (``pipe_clk_en`` = 1), table master and any
+                   table access in progress
+axi_rst_n  aclk    AXI slave and its outputs, STATUS, ACCESS_LIMIT, IDLE_CYCLES
+=========  ======  =============================================================
+
+Each domain can be reset alone. What the ports do during and after each reset, and the
+first access after it, are given in the Kenton-HRE interface specification,
+section 11.
+
+8.3 Clock gating
+----------------
+
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``hre_clock_gate``. The gates follow
+these rules.
+
+* Valid, start and route-valid bits and every control register run on the free clock.
+  Gates cover only data registers and SRAMs, so a held valid always clears.
+* The P1 data gate is enabled by ``rx_valid``, and the feedthrough data gate by
+  ``ft_in[512]``.
+* The root gate sits near the partition clock pin and covers the data registers of P2
+  to Pn (n = 9 or 12) and all SRAMs. Its enable is ``pipe_clk_en``, or any of P1 to Pn
+  valid, or a table access pending, or the partition reset.
+* Below the root gate, a stage's data group may have its own gate, enabled by the valid
+  of the data that it captures.
+* Every gate is open while its domain is in reset and whenever ``scan_en`` = 1, through
+  the gate's SE pin.
+
+The root enable rises in the cycle after a beat enters P1 and never falls while work is
+in flight. The idle detector's minimum count (Kenton-HRE interface specification,
+section 10) exceeds the 13-cycle die-pin latency, so ``pipe_clk_en`` never drops while a
+beat seen at the die pin is still on its way to the partition that processes it.
+
+9 Modes and scan
+================
+
+The design has two modes. In ``func`` the clocks run at 1.0 ns and 2.0 ns and
+``scan_en`` is 0. In ``shift`` both clocks run at 10 ns, ``scan_en`` is 1 by case
+analysis, and every clock gate is open. The design is full scan. The chains are given
+in the following table.
+
+=========  =======  ==================  ======  =================================
+Level      Chains   scan_in, scan_out   Domain  Length
+=========  =======  ==================  ======  =================================
+partition  4        [4p+3:4p]           clk     about 1,400 flip-flops each
+top        2        [32], [33]          clk     set at the first synthesis
+top        1        [34]                aclk    set at the first synthesis
+=========  =======  ==================  ======  =================================
+
+The top's chains are no longer than the partitions'. Scan cells are swapped in and the
+chains stitched after synthesis by the project's odb scripts, because ``scan_replace``
+fails on ASAP7, so ``scan_out`` is tied to 0 in the RTL. The ASAP7 scan flip-flops
+(SDFH) have only a QN output, so a bit shifted through a chain of n flip-flops arrives
+inverted when n is odd. Chain lengths are recorded in runs/.
+
+10 Floorplan
+============
+
+10.1 Arrangement
+----------------
+
+The die holds two rows of four partitions. Column c (0 to 3, west to east) holds
+``u_port(2c)`` in the north row, placed R0, and ``u_port(2c+1)`` in the south row,
+placed MY. From west to east the die has a 5 um margin, four partition columns with
+12 um channels between them and a 20 um column for the top logic. From north to south
+it has a 10 um strip for the receive buffers and the north row's control wiring, the
+north row, a 12 um row channel that also carries the south row's control wiring, the
+south row and a 10 um strip for the core-side buffers. Receive pins lie on the north
+edge and core-side pins on the south edge, both in port order, and AXI4-Lite, clocks,
+resets and scan on the east edge.
+
+Inside the master, the own data path runs straight down the west half in bit-slice
+order, from the receive register at the north edge to the output register at the south
+edge, and the feedthrough runs straight down the east half. Feedthrough bit i is core
+bus bit i, where bits 0 to 511 are ``core_data``, bit 512 ``core_valid``, bit 513
+``core_start`` and bit 514 + j ``core_route[j]``.
+
+The pins follow the mirror rule. ``ft_in[i]`` lies at x = W - x(core bus bit i), and
+``ft_out[i]`` at x = W - x(receive bit i) for i up to 513, where W is the partition
+width and x is measured in the master. ``ft_out[557:514]`` continue the feedthrough
+group at the same pitch. With the south row mirrored, every bus crosses the row channel
+as straight vertical wires, passes the other row once through a feedthrough and meets
+both die edges in port order. The bit order of odd ports is mirrored on both die edges.
+
+Every edge signal pin is on M5, two tracks (0.096 um) apart. M5 tracks lie at
+0.012 + 0.048k um, and a mirrored pin at W - x lies on a track only when
+W mod 0.048 = 0.024 um, so W is chosen that way and partition origins lie on the
+0.048 um grid. The pin groups are given in the following table.
+
+=======  ===========  ========================  =====  ============
+Edge     Part         Pins                      Count  Span (um)
+=======  ===========  ========================  =====  ============
+north    west half    ``rx_*``                  514    49.3
+north    centre       clock, reset, ``tbl_*``,  120    11.5
+                      ``evt_status``, scan
+north    east half    ``ft_in``                 558    53.6
+south    west half    ``core_*``                558    53.6
+south    east half    ``ft_out``                558    53.6
+=======  ===========  ========================  =====  ============
+
+The north edge has 1,192 pins on 2,729 M5 tracks and the south edge 1,116.
+
+10.2 Partition size
+-------------------
+
+Partition utilization counts standard cells (fill and decap excluded) and macros over
+the core. The partition is sized for 47% from the cell area of the first scan netlist,
+as a square side rounded up to W mod 0.048 = 0.024 um, with the height rounded up to
+whole placement rows. The estimate before synthesis is derived in the following table.
+
+===========================  ===================================  ==========
+Item                         Basis                                Area (um2)
+===========================  ===================================  ==========
+SRAMs                        4 x 702.24 + 2 x 351.12              3,511
+scan flip-flops              about 5,600 x 0.3645 (SDFHx1)        2,041
+CRC map, SRAM hold buffers   estimate                             1,260
+other logic                  about 10,000 cells x 0.125           1,250
+total                                                             8,062
+core at 47%                  8,062 / 0.47                         17,153
+===========================  ===================================  ==========
+
+The side is about 131.0 um, and W = 131.016 um meets the mirror rule. The outline is set
+at the first synthesis and recorded in runs/. At ``HEADER_LANES`` = 1 the SRAMs take
+1,756 um2 and the same rule applies.
+
+The six SRAMs sit in the east half in two groups of three, one per lane. A group is a
+row of macros 42.0 um tall, ordered from west to east as a 256x64 placed MY, an 8 um
+pin channel, the 256x32, an 8 um pin channel and a 256x64 placed R0, so that every
+macro's pins face a channel. A group is 57.8 um wide and fits the 65.5 um east half.
+Lane 0's group is flush with the north and east core edges and lane 1's with the south
+and east core edges. The pin channels hold placement rows for the hold buffers that the
+SRAM inputs need. The feedthrough crosses the groups on M5 and M6, and its register
+lies in the band between them. Both SRAMs of a lane's SRAM-to-SRAM path lie within
+25 um.
+
+10.3 Strips, channels and die
+-----------------------------
+
+Each strip and channel is sized so that its wiring uses under half of its horizontal
+tracks. M4 and M6 give 20.8 and 15.6 horizontal tracks per um, 36.5 together. The
+control wiring of one row is 173 wires at the east end, made of 67 broadcast wires
+(``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``, ``tbl_wstrb``, ``tbl_limit``,
+reset and ``scan_en``), the row's 34-wire read-data OR bus with acknowledge and error,
+and 18 wires for each of the four partitions. It needs at least 2 x 173 / 36.5 = 9.5 um,
+so the north strip is 10 um (47% of its tracks) and the 12 um row channel uses 39%. The
+vertical buses cross the strips and the row channel on M5 without horizontal tracks.
+The south strip carries no horizontal bus and is given 10 um for the core-side buffers
+and the hold buffers that the 0 ps minimum output delay calls for. The east column is
+20 um wide and holds about 13,000 top cells, about 2,000 um2 in 5,880 um2.
+
+The die size is derived in the following table.
+
+===============  =====================================  =========
+Direction        Items                                  Size (um)
+===============  =====================================  =========
+west to east     5 + 4 x 131.016 + 3 x 12 + 20          585.1
+north to south   10 + 131.0 + 12 + 131.0 + 10           294.0
+===============  =====================================  =========
+
+The die is 1.99 times as wide as tall. Its outline is fixed at RTL freeze from the
+partition outline recorded in runs/.
+
+11 Budgets and limits
+=====================
+
+Budgets count from the mean clock arrival at the registers of each level. The top's
+clock tree is balanced so that its own registers and the partitions' internal
+registers share one insertion delay, and each partition abstract carries its internal
+clock latency. Flat timing of all nine netlists with their parasitics is the
+reference. The port budgets are given in the following table. Minimum input and
+output delays are 0 ps, and the top's ports are driven by ``BUFx4_ASAP7_75t_R`` and
+loaded with 10 fF.
+
+==========================  =======  =========
+Path                        Top      Partition
+==========================  =======  =========
+inputs                      400 ps   450 ps
+outputs                     550 ps   600 ps
+AXI4-Lite, each way         1000 ps
+==========================  =======  =========
+
+At the top the first two rows apply to the ``rx*`` and ``core*`` pins, and in the
+partition to every input and output except ``clk``. The partition figures add 50 ps for
+the strip buffer.
+
+A partition-to-partition path leaves the source pin at most 1000 - 600 - 30 = 370 ps
+after the clock, spends about 30 ps in the row channel and reaches the receiving pin
+at about 400 ps, within the 450 ps that the receiving partition assumes.
+
+The limit of 3% static IR drop per rail is shared between the levels, because their
+drops add. The partition's share must also cover its M6 straps between the top's M7
+straps, which its own run does not see, so the top's M7 straps over the partitions are
+at most 20 um apart. The top's bumps of 16 um at a 50 um pitch are modelled as points
+along the M9 straps under each pad. Idle power counts standard cells only and is taken
+from the testbench's idle and workload runs at the typical corner.
+
+The specification's limits are given in the following table, together with the clocks
+of section 8.1 and the port budgets above. Synthesized cells may reach 1.5 times the
+size setting.
+
+=============================  ================  ========================
+Limit                          hre_port          kenton_hre
+=============================  ================  ========================
+size setting (cells)           50,000            36,000
+static IR drop                 1.0%              2.0%
+routing layers                 M1 to M6          M1 to M7
+top supply layer               M6                M9
+macro power (256x64, 256x32)   3.0 mW, 2.0 mW
+utilization                    47%
+channels between partitions                      at most 12 um
+line rate                      at least 100%     at least 100%
+latency                                          at most 13 cycles
+latency spread over ports                        0 cycles
+SLVT share of cells            at most 32%       at most 32%
+idle to full-load power                          at most 15%
+=============================  ================  ========================
+
+12 Bus plan
+===========
+
+The bus plan per port is given in the following table for column c. A station is the
+F1 register of the feedthrough that a bus passes, and the Cycles column counts the
+registers that a bus passes outside the pipeline of the partition that processes it. The top routes up to M7, and M8 and M9 carry power.
+
+=============  ====  ==========================================  ========  ============  ======
+Bus            Bits  Path                                        Layers    Station       Cycles
+=============  ====  ==========================================  ========  ============  ======
+rx(2c)         514   die pin, north strip buffer, u_port(2c)     M5        none          0
+rx(2c+1)       514   die pin, north strip buffer, u_port(2c)     M5, M6    F1 in         1
+                     ``ft_in`` to ``ft_out``, row channel,                 u_port(2c)
+                     u_port(2c+1)
+core(2c)       558   u_port(2c), row channel, u_port(2c+1)       M5, M6    F1 in         1
+                     ``ft_in`` to ``ft_out``, south strip                  u_port(2c+1)
+                     buffer, die pin
+core(2c+1)     558   u_port(2c+1), south strip buffer, die pin   M5        none          0
+table access   67    east column along each row, broadcast       M4, M6    none          0
+read data      34    OR gates beside each partition, one bus     M4, M6    none          0
+                     for each row
+per partition  18    ``tbl_req``, ``pipe_clk_en``, events, scan  M4, M6    none          0
+=============  ====  ==========================================  ========  ============  ======
+
+Vertical data wiring stays on M5 in the strips and the row channel and uses M5 and M6
+where the feedthrough crosses the SRAMs. Every port passes the whole pipeline of one
+partition and one F1 (section 6). Feedthroughs exist in all eight instances, and
+``u_port(2c).ft_out[557:514]`` is unused.
+
+13 Sizing parameter
+===================
+
+``HEADER_LANES`` is the number of headers that a partition looks up in one cycle, a
+parameter of ``hre_port`` with the values 1 and 2 and the default 2. The top
+instantiates the partitions without an override, so the flow sets it at synthesis. At
+1 the tables are halved, S is 5 and line rate holds only for flits of up to four
+headers (sections 4 and 6).
+
+At the first synthesis the placed cell count of the whole design is estimated for both
+values, and the value whose count is nearest 218,000 is kept. The estimate of 8 x
+25,000 + 18,000 cells is corrected from that synthesis, never padded or cut, because
+the top's port buffers and counters alone give about 22,000. Both counts and the
+chosen value are recorded in runs/.
