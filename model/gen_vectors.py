@@ -252,7 +252,12 @@ def modeswitch_set():
     rng = random.Random(6)
     configs = idle_configs()
     traffic = Traffic(rng, True, translation=True, header_routes=True, miss_share=0.2)
-    flits = [traffic.flit(traffic.pick(2, 2), data_share=0.3) for _ in range(16)]
+    # No data headers: a dropped flit clears the payload count, so no payload
+    # may run across a flit boundary in a set whose flits can be dropped.
+    flits = []
+    for _ in range(240):
+        gaps = [rng.choice((0, 0, 0, 0, 0, 1)) for _ in range(4)]
+        flits.append(traffic.flit(traffic.pick(rng.randint(1, 4), 2), 0.0, gaps))
     configs[5] = traffic.config
     return configs, {5: flits}
 
