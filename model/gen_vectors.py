@@ -37,6 +37,12 @@ HEADER_CODES = tuple(HEADER_KIND)
 OTHER_CODES  = (0x0,) + tuple(range(0x5, 0x10))
 EDGE_PORTS   = (0, 3, 4, 7)
 
+# Edge ports of the gaps and overrun sets, so that every port runs in both modes.
+OTHER_EDGE   = tuple(port for port in range(PORTS) if port not in EDGE_PORTS)
+
+# Two-header load and its length in flits; port 6 carries the longest table wait.
+LOADED_FLITS = {1: 250, 6: 1000, 7: 500}
+
 
 # ----------------------------------------------------------------------
 # Traffic of one port
@@ -141,6 +147,19 @@ class Traffic:
                     self.payload = 4
         return self.build(placements, gaps)
 
+    def burst(self, count):
+        """Flits with three or four headers in every beat (two or three in beat 3)."""
+        rng = self.rng
+        flits = []
+        for _ in range(count):
+            slots = []
+            for beat in range(4):
+                positions = 3 if beat == 3 else 4
+                chosen = rng.sample(range(positions), rng.randint(positions - 1, positions))
+                slots += [4 * beat + position for position in chosen]
+            flits.append(self.flit(slots))
+        return flits
+
     def mixed(self, count, beat_limit=2, data_share=0.3, most=4, gap_most=0):
         """Flits of 0 to most headers, with optional random gaps."""
         rng = self.rng
@@ -172,29 +191,34 @@ def workload_set():
 
 def twohdr_set():
     rng = random.Random(2)
-    configs = idle_configs()
-    traffic = Traffic(rng, True, identifiers=32, dpids=48)
-    flits = []
-    for _ in range(250):
-        slots = []
-        for beat in range(4):
-            positions = 3 if beat == 3 else 4
-            slots += [4 * beat + position for position in rng.sample(range(positions), 2)]
-        flits.append(traffic.flit(slots))
-    configs[1] = traffic.config
-    return configs, {1: flits}
+    configs, streams = idle_configs(), {}
+    for port, count in LOADED_FLITS.items():
+        traffic = Traffic(rng, True, identifiers=32, dpids=48)
+        flits = []
+        for _ in range(count):
+            slots = []
+            for beat in range(4):
+                positions = 3 if beat == 3 else 4
+                slots += [4 * beat + position for position in rng.sample(range(positions), 2)]
+            flits.append(traffic.flit(slots))
+        streams[port] = flits
+        configs[port] = traffic.config
+    return configs, streams
 
 
 def overrun_set():
     rng = random.Random(3)
-    configs = idle_configs()
-    burst = Traffic(rng, True, miss_share=0.1)
-    flits = [burst.flit(range(SLOTS)) for _ in range(12)]
-    flits += burst.mixed(12)
-    normal = Traffic(rng, True, miss_share=0.1)
-    configs[3] = burst.config
-    configs[0] = normal.config
-    return configs, {0: normal.mixed(24), 3: flits}
+    configs, streams = idle_configs(), {}
+    for port in range(PORTS):
+        traffic = Traffic(rng, port in OTHER_EDGE, miss_share=0.1)
+        flits = []
+        for _ in range(4):
+            flits.append(traffic.flit(range(SLOTS)))
+            flits += traffic.burst(4)
+            flits += traffic.mixed(2)
+        streams[port] = flits
+        configs[port] = traffic.config
+    return configs, streams
 
 
 def payload_set():
@@ -240,9 +264,8 @@ def payload_set():
 def gaps_set():
     rng = random.Random(5)
     configs, streams = idle_configs(), {}
-    edge_ports = rng.sample(range(PORTS), 4)
     for port in range(PORTS):
-        traffic = Traffic(rng, port in edge_ports, miss_share=0.15)
+        traffic = Traffic(rng, port in OTHER_EDGE, miss_share=0.15)
         streams[port] = traffic.mixed(24, beat_limit=3, gap_most=3)
         configs[port] = traffic.config
     return configs, streams
@@ -275,6 +298,12 @@ def smoke_set():
         configs[port] = traffic.config
     return configs, streams
 
+
+# Counts that every port of a set must reach; misses only on edge ports.
+REQUIRED = {
+    "overrun": ("routed", "misses", "overruns"),
+    "gaps":    ("routed", "misses"),
+}
 
 # name: (builder, expected variants as (file suffix, forced mode))
 SETS = {
@@ -319,7 +348,10 @@ def write_set(directory, name, header_lanes=2):
             config = configs[port]
             if edge is not None:
                 config = PortConfig(edge, True, config.translation, config.routing)
-            outputs = run_port(config, streams[port], header_lanes)[0]
+            outputs, counts = run_port(config, streams[port], header_lanes)
+            for key in REQUIRED.get(name, ()):
+                if counts[key] == 0 and (key != "misses" or config.edge):
+                    raise ValueError(f"{name}: port {port} has no {key}")
             lines += [expected_line(port, output) for output in outputs]
         path = os.path.join(directory, f"{name}{suffix}.exp")
         write_lines(path, lines)

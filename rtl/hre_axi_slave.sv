@@ -1,4 +1,6 @@
-// ---- hre_axi_slave.sv ---- AXI4-Lite slave, one transfer at a time -----------------------
+// ---------------------------------------------------------------------------
+// hre_axi_slave.sv: AXI4-Lite slave, one transfer at a time
+// ---------------------------------------------------------------------------
 
 module hre_axi_slave (
   input  logic        aclk,
@@ -74,7 +76,8 @@ module hre_axi_slave (
   // Accept
   // ---------------------------------------------------------------------------------------
 
-  assign slave_idle   = !write_ready && !read_ready && !access_pending && !write_response && !read_response;
+  assign slave_idle   = !write_ready && !read_ready && !access_pending
+                     && !write_response && !read_response;
   assign accept_open  = slave_idle && access_ready;
   assign write_accept = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
   assign read_accept  = s_axi_arready && s_axi_arvalid;

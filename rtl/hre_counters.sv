@@ -1,4 +1,6 @@
-// ---- hre_counters.sv ---- Flit and header status counters of one port --------------------
+// ---------------------------------------------------------------------------
+// hre_counters.sv: flit and header status counters of one port
+// ---------------------------------------------------------------------------
 
 module hre_counters (
   input  logic        clk,
@@ -48,9 +50,9 @@ module hre_counters (
         carry[index]      <= 1'b0;
         count_high[index] <= '0;
       end else begin
-        increment[index]                   <= event_count[index];
-        {carry[index], count_low[index]}   <= {1'b0, count_low[index]} + (HALF+1)'(increment[index]);
-        count_high[index]                  <= count_high[index] + HALF'(carry[index]);
+        increment[index]                 <= event_count[index];
+        {carry[index], count_low[index]} <= {1'b0, count_low[index]} + (HALF+1)'(increment[index]);
+        count_high[index]                <= count_high[index] + HALF'(carry[index]);
       end
     end
   end

@@ -1,4 +1,6 @@
-// ---- hre_csr.sv ---- Global registers and table access handshake --------------------------
+// ---------------------------------------------------------------------------
+// hre_csr.sv: global registers and table access handshake
+// ---------------------------------------------------------------------------
 
 module hre_csr (
   input  logic        aclk,
@@ -39,6 +41,7 @@ module hre_csr (
   logic [9:0]  word;
   logic        global_write;
   logic        table_finish;
+  logic        status_clear;
   logic [31:0] global_read_data;
   logic        table_timeout;
   logic [15:0] idle_cycles;
@@ -48,6 +51,8 @@ module hre_csr (
   assign word          = access_address[11:2];
   assign global_write  = access_pending && global_select && access_write;
   assign table_finish  = table_request && table_done;
+  assign status_clear  = global_write && word == STATUS_WORD
+                      && access_strobe[0] && access_write_data[0];
 
   // ---------------------------------------------------------------------------------------
   // Transfer completion
@@ -102,7 +107,7 @@ module hre_csr (
       table_timeout <= 1'b0;
     end else if (access_pending && table_finish && table_error) begin
       table_timeout <= 1'b1;
-    end else if (global_write && word == STATUS_WORD && access_strobe[0] && access_write_data[0]) begin
+    end else if (status_clear) begin
       table_timeout <= 1'b0;
     end
   end
@@ -137,6 +142,8 @@ module hre_csr (
 
   // Idle count below 16 acts as 16
   assign idle_short = idle_cycles[15:4] == 12'd0;
-  assign idle_limit = {idle_cycles[15:5], idle_cycles[4] || idle_short, idle_short ? 4'd0 : idle_cycles[3:0]};
+  assign idle_limit = {idle_cycles[15:5],
+                       idle_cycles[4] || idle_short,
+                       idle_short ? 4'd0 : idle_cycles[3:0]};
 
 endmodule

@@ -1,4 +1,6 @@
-// ---- hre_idle.sv ---- Receive idle detector for one port ----------------------------------
+// ---------------------------------------------------------------------------
+// hre_idle.sv: receive idle detector for one port
+// ---------------------------------------------------------------------------
 
 module hre_idle (
   input  logic        clk,

@@ -1,4 +1,6 @@
-// ---- hre_reset_sync.sv ---- Reset synchronizer with minimum hold --------------------------
+// ---------------------------------------------------------------------------
+// hre_reset_sync.sv: reset synchronizer with minimum hold
+// ---------------------------------------------------------------------------
 
 module hre_reset_sync #(
   parameter int HOLD_CYCLES = 4

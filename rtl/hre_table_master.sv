@@ -1,37 +1,39 @@
-// ---- hre_table_master.sv ---- Table, CONTROL and counter access in the core domain --------
+// ---------------------------------------------------------------------------
+// hre_table_master.sv: table, CONTROL and counter access in the core domain
+// ---------------------------------------------------------------------------
 
 module hre_table_master (
-  input  logic            clk,
-  input  logic            core_reset_n,
+  input  logic               clk,
+  input  logic               core_reset_n,
 
   // Access from the AXI domain
-  input  logic            access_request,
-  input  logic            access_write,
-  input  logic [15:2]     access_address,
-  input  logic [31:0]     access_write_data,
-  input  logic [3:0]      access_strobe,
-  input  logic [15:0]     access_limit,
-  output logic            access_done,
-  output logic            access_active,
-  output logic [31:0]     access_read_data,
-  output logic            access_error,
+  input  logic               access_request,
+  input  logic               access_write,
+  input  logic [15:2]        access_address,
+  input  logic [31:0]        access_write_data,
+  input  logic [3:0]         access_strobe,
+  input  logic [15:0]        access_limit,
+  output logic               access_done,
+  output logic               access_active,
+  output logic [31:0]        access_read_data,
+  output logic               access_error,
 
   // Partition table port
-  output logic [7:0]      tbl_req,
-  output logic            tbl_write,
-  output logic [1:0]      tbl_sel,
-  output logic [9:0]      tbl_addr,
-  output logic [31:0]     tbl_wdata,
-  output logic [3:0]      tbl_wstrb,
-  output logic [15:0]     tbl_limit,
-  input  logic [7:0]      tbl_ack,
-  input  logic [7:0]      tbl_err,
-  input  logic [7:0][31:0] tbl_rdata,
+  output logic [7:0]         tbl_req,
+  output logic               tbl_write,
+  output logic [1:0]         tbl_sel,
+  output logic [9:0]         tbl_addr,
+  output logic [31:0]        tbl_wdata,
+  output logic [3:0]         tbl_wstrb,
+  output logic [15:0]        tbl_limit,
+  input  logic [7:0]         tbl_ack,
+  input  logic [7:0]         tbl_err,
+  input  logic [7:0][31:0]   tbl_rdata,
 
   // Counters
-  output logic [7:0]      counter_read,
-  output logic [1:0]      counter_index,
-  input  logic [7:0][48:0] counter_value
+  output logic [7:0]         counter_read,
+  output logic [1:0]         counter_index,
+  input  logic [7:0][48:0]   counter_value
 );
 
   typedef enum logic [2:0] {

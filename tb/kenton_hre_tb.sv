@@ -27,6 +27,10 @@ module kenton_hre_tb;
   localparam int CNT_MISSES   = 2;
   localparam int CNT_OVERRUNS = 3;
 
+  localparam int LOADED [3]   = '{1, 6, 7};   // ports under two-header load in twohdr
+  localparam int LONG_PORT    = 6;            // the port whose load outlasts LONG_LIMIT
+  localparam int LONG_LIMIT   = 2100;         // ACCESS_LIMIT above 2048 waiting cycles
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -1076,6 +1080,104 @@ module kenton_hre_tb;
     reg_write(trans_addr(p, row), value);
   endtask
 
+  // Every port of the set must see routed headers, edge ports misses, and overruns if asked.
+  task automatic require_statuses(input string set, input bit overruns);
+    for (int p = 0; p < PORTS; p++) begin
+      if (seen_count[p][CNT_ROUTED] == 0)
+        fail($sformatf("%s: port %0d forwarded no routed header", set, p));
+      if (cfg_edge[p] && seen_count[p][CNT_MISSES] == 0)
+        fail($sformatf("%s: edge port %0d forwarded no miss", set, p));
+      if (overruns && seen_count[p][CNT_OVERRUNS] == 0)
+        fail($sformatf("%s: port %0d forwarded no overrun", set, p));
+    end
+  endtask
+
+  // Table access that must time out under load: SLVERR, read data 0, answered after the limit.
+  task automatic expect_timeout(input bit write, input int p, input int row, input logic [31:0] wdata,
+                                input int limit);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    int          accepted, responded;
+    bit          aborted;
+    string       what;
+    what = write ? $sformatf("port %0d translation write under load", p)
+                 : $sformatf("port %0d translation read under load", p);
+    axi_transfer(write, trans_addr(p, row), wdata, 4'hf, 1'b0, data, resp, accepted, responded, aborted);
+    if (resp !== SLVERR || data !== 32'd0)
+      fail($sformatf("%s: %08h response %0d, expected 0 SLVERR", what, data, resp));
+    if (responded - accepted < limit || responded - accepted > limit + 150)
+      fail($sformatf("%s timed out after %0d cycles with ACCESS_LIMIT %0d", what, responded - accepted, limit));
+    if (rx_done(p))
+      fail($sformatf("%s: the load ended before the access limit", what));
+  endtask
+
+  // A routing entry of each loaded port that the set leaves unused, and the row that holds it.
+  int          spare_dpid [$size(LOADED)];
+  logic [63:0] spare_row  [$size(LOADED)];
+
+  task automatic spare_route(input int i);
+    int p    = LOADED[i];
+    int word = -1;
+    int dpid = -1;
+    foreach (cfg_route_strb[key])
+      if (word < 0 && key / 1024 == p && cfg_route_strb[key] != 4'hf)
+        word = key % 1024;
+    if (word < 0)
+      fail($sformatf("port %0d has no routing word with an unused entry", p));
+    for (int b = 0; b < 4; b++)
+      if (dpid < 0 && !cfg_route_strb[p*1024 + word][b])
+        dpid = 4*word + b;
+    for (int half = 0; half < 2; half++) begin
+      int          key;
+      logic [31:0] data;
+      key = p*1024 + (word & ~1) + half;
+      reg_read(route_addr(p, 4*(key % 1024)), data);
+      if (cfg_route_strb.exists(key))
+        for (int b = 0; b < 4; b++)
+          if (cfg_route_strb[key][b] && data[8*b +: 8] !== cfg_route_data[key][8*b +: 8])
+            fail($sformatf("port %0d routing entry %03h reads %02h, expected %02h",
+                           p, 4*(key % 1024) + b, data[8*b +: 8], cfg_route_data[key][8*b +: 8]));
+      spare_row[i][32*half +: 32] = data;
+    end
+    spare_dpid[i] = dpid;
+  endtask
+
+  task automatic expect_route_row(input int p, input int dpid, input logic [63:0] row_value,
+                                  input string what);
+    logic [31:0] low, high;
+    reg_read(route_addr(p, dpid & ~7), low);
+    reg_read(route_addr(p, (dpid & ~7) + 4), high);
+    if ({high, low} !== row_value)
+      fail($sformatf("port %0d routing row of %03h %s: %016h, expected %016h",
+                     p, dpid, what, {high, low}, row_value));
+  endtask
+
+  // Under load: translation write and read time out, a routing byte write waits for a free cycle.
+  task automatic loaded_port_checks(input int i, input int limit);
+    int          p    = LOADED[i];
+    int          dpid = spare_dpid[i];
+    int          row;
+    logic [31:0] value;
+    logic [7:0]  entry;
+    entry = 8'(8'ha5 ^ (p << 4) ^ dpid);
+    reg_write(ADDR_STATUS, 32'd1);
+    reg_expect(ADDR_STATUS, 32'd0, $sformatf("STATUS before the port %0d timeouts", p));
+    known_row(p, row, value);
+    expect_timeout(1'b1, p, row, value ^ 32'hfe00_0000, limit);
+    reg_expect(ADDR_STATUS, 32'd1, $sformatf("STATUS after the port %0d write timeout", p));
+    reg_write(ADDR_STATUS, 32'd1);
+    expect_timeout(1'b0, p, row, '0, limit);
+    reg_expect(ADDR_STATUS, 32'd1, $sformatf("STATUS after the port %0d read timeout", p));
+
+    reg_write(route_addr(p, dpid), {4{entry}}, 4'(1 << (dpid % 4)));
+    spare_row[i][8*(dpid % 8) +: 8] = entry;
+    expect_route_row(p, dpid, spare_row[i], "after a byte write under load");
+    $display("table: port %0d checks under load done at cycle %0d, flit %0d of %0d",
+             p, cyc, rx_index[p], rx_flit[p].size());
+    if (rx_done(p))
+      fail($sformatf("two-header load on port %0d ended before its table checks", p));
+  endtask
+
   // ==========================================================================
   // Traffic phases
   // ==========================================================================
@@ -1237,6 +1339,8 @@ module kenton_hre_tb;
     int          accepted, responded, row;
     bit          aborted;
     logic [31:0] value;
+    int          other_row;
+    logic [31:0] other_value;
 
     // first access to ports idle for longer than IDLE_CYCLES
     repeat (150) @(negedge clk);
@@ -1272,6 +1376,8 @@ module kenton_hre_tb;
     load_set("twohdr");
     program_tables();
     enable_ports();
+    for (int i = 0; i < $size(LOADED); i++)
+      spare_route(i);
     reg_write(ADDR_ACCESS_LIMIT, 32'd48);
     reg_expect(ADDR_ACCESS_LIMIT, 32'd48, "ACCESS_LIMIT");
     known_row(1, row, value);
@@ -1298,8 +1404,27 @@ module kenton_hre_tb;
     reg_write(ADDR_STATUS, 32'd1);
     reg_expect(ADDR_STATUS, 32'd0, "STATUS after writing 1");
 
+    // timeouts and waiting on every loaded port
+    for (int i = 0; i < $size(LOADED); i++)
+      loaded_port_checks(i, 48);
+    $display("table: checks under load on %0d ports done at cycle %0d", $size(LOADED), cyc);
+
+    // a wait beyond 2048 cycles
+    reg_write(ADDR_ACCESS_LIMIT, LONG_LIMIT);
+    known_row(LONG_PORT, other_row, other_value);
+    expect_timeout(1'b1, LONG_PORT, other_row, other_value ^ 32'hfe00_0000, LONG_LIMIT);
+    $display("table: write with ACCESS_LIMIT %0d timed out at cycle %0d, flit %0d of %0d",
+             LONG_LIMIT, cyc, rx_index[LONG_PORT], rx_flit[LONG_PORT].size());
+    reg_expect(ADDR_STATUS, 32'd1, "STATUS after the long timeout");
+
     wait_traffic_done();
     reg_expect(trans_addr(1, row), value, "translation row after a timed-out write");
+    for (int i = 0; i < $size(LOADED); i++) begin
+      known_row(LOADED[i], other_row, other_value);
+      reg_expect(trans_addr(LOADED[i], other_row), other_value,
+                 $sformatf("port %0d translation row after timed-out accesses", LOADED[i]));
+      expect_route_row(LOADED[i], spare_dpid[i], spare_row[i], "after the load");
+    end
     check_counters();
   endtask
 
@@ -1569,8 +1694,8 @@ module kenton_hre_tb;
   task automatic test_registers();
     logic [31:0] data, wdata;
     logic [1:0]  resp, wresp, rresp;
-    int          row;
-    logic [31:0] value;
+    int          row, other_row;
+    logic [31:0] value, other_value;
     logic [15:0] reserved [12] = '{16'hF010, 16'hF018, 16'hF01C, 16'hF108, 16'hFFFC,
                                  16'hA004, 16'hA028, 16'hA07C, 16'hA200, 16'hA400,
                                  16'hB000, 16'hE00C};
@@ -1683,11 +1808,22 @@ module kenton_hre_tb;
     if (rx_done(1))
       fail("two-header load ended before the access limit");
     reg_expect(ADDR_STATUS, 32'd1, "STATUS after a timeout");
+    for (int i = 0; i < $size(LOADED); i++)
+      if (LOADED[i] != 1) begin
+        known_row(LOADED[i], other_row, other_value);
+        expect_timeout(1'b1, LOADED[i], other_row, 32'h0, 16);
+        expect_timeout(1'b0, LOADED[i], other_row, '0, 16);
+      end
     axi_write(counter_addr(1, CNT_FLITS, 1'b0), 32'hffff_ffff, 4'hf, resp);
     if (resp !== OKAY)
       fail("write of FLITS_LO not answered OKAY");
     wait_traffic_done();
     reg_expect(trans_addr(1, row), value, "translation row after timed-out write");
+    for (int i = 0; i < $size(LOADED); i++) begin
+      known_row(LOADED[i], other_row, other_value);
+      reg_expect(trans_addr(LOADED[i], other_row), other_value,
+                 $sformatf("port %0d translation row after timed-out accesses", LOADED[i]));
+    end
     check_counters();
     reg_write(ADDR_STATUS, 32'hffff_ffff);
     reg_expect(ADDR_STATUS, 32'd0, "STATUS after clear");
@@ -1739,10 +1875,10 @@ module kenton_hre_tb;
       "axi_reset":   test_axi_reset();
       "mode_switch": test_mode_switch();
       "drain":       test_drain();
-      "overrun":     run_set("overrun");
+      "overrun":     begin run_set("overrun"); require_statuses("overrun", 1'b1); end
       "payload":     run_set("payload");
       "aclk_phase":  test_aclk_phase();
-      "gaps":        run_set("gaps");
+      "gaps":        begin run_set("gaps"); require_statuses("gaps", 1'b0); end
       "registers":   test_registers();
       default:       fail($sformatf("unknown test '%s'", test_name));
     endcase
