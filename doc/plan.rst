@@ -210,6 +210,11 @@ beat 2 in cycle a, slots 12 to 14 with beat 3 in cycle a+1, and slots 0 to 3 of 
 next flit with its beat 0 in cycle a+2. One header is issued per cycle, in cycles a to
 a+7, so slot 3 of the second flit is issued at a+7 = (a+2) + 5. This burst sets S = 5.
 
+The first header of a beat is never an overrun. In the last cycle of its window its
+beat is the oldest one with pending headers, so the first lane takes it. The status of
+slot position 0 is therefore never OVERRUN, and bit 10 of the route field is always 0.
+Synthesis finds this bit constant and drives the partition pin from a tie cell.
+
 5 CRC
 =====
 

@@ -7,9 +7,9 @@ include = "signoff/hre_port.limits.toml"
 design  = "designs/hre_port.json"
 
 [files]
-synth = "build/hre_port/results/asap7/hre_port/base/1_synth.v"
-odb   = "build/hre_port/results/asap7/hre_port/base/6_final.odb"
-gds   = "build/hre_port/results/asap7/hre_port/base/6_final.gds"
+synth = "build/hre_port/results/asap7/hre_port/lanes2/1_2_yosys.v"
+odb   = "build/hre_port/results/asap7/hre_port/lanes2/6_final.odb"
+gds   = "build/hre_port/results/asap7/hre_port/lanes2/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -32,3 +32,26 @@ sdc  = ["constraints/hre_port.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/hre_port.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+# The top's 400 ps input and 550 ps output delays plus one strip buffer
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.6]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+against   = "mean"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops are swapped for scan cells and stitched into four chains after placement"

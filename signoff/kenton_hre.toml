@@ -10,7 +10,7 @@ patience = 4
 related_clocks = [["clk", "aclk"]]
 
 [files]
-synth = "build/kenton_hre/results/asap7/kenton_hre/base/1_synth.v"
+synth = "build/kenton_hre/results/asap7/kenton_hre/base/1_2_yosys.v"
 odb   = "build/kenton_hre/results/asap7/kenton_hre/base/6_final.odb"
 gds   = "build/kenton_hre/results/asap7/kenton_hre/base/6_final.gds"
 
@@ -23,6 +23,13 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# The hardened partition: its abstract, one corner a session, and its GDS
+[[macro]]
+name = "hre_port"
+lef  = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port.lef"
+gds  = "build/hre_port/results/asap7/hre_port/lanes2/6_final.gds"
+lib  = { slow = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_slow.lib", typical = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_typical.lib", fast = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Modes

@@ -1,0 +1,135 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Kenton-HRE build targets
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+
+FLOW_HOME    ?= /opt/orfs/flow
+HEADER_LANES ?= 2
+NUM_CORES    ?= 8
+PYTHON_EXE   ?= python3
+RTL_DIR      ?= $(CURDIR)/rtl
+
+# Flip-flops without a scan twin stay out of the netlist. The platform sets
+# its own list, so the whole list goes on the flow's command line.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                 DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
+
+# ----------------------------------------------------------------------
+# Partition hre_port
+# ----------------------------------------------------------------------
+
+PORT_WORK    = $(CURDIR)/build/hre_port
+PORT_VARIANT = lanes$(HEADER_LANES)
+PORT_RESULTS = $(PORT_WORK)/results/asap7/hre_port/$(PORT_VARIANT)
+PORT_REPORTS = $(PORT_WORK)/reports/asap7/hre_port/$(PORT_VARIANT)
+
+PORT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
+            WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_VARIANT) \
+            HEADER_LANES=$(HEADER_LANES) RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# An own script in the flow's environment: script, log name, variables
+port_script = $(PORT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+
+port_image = IMAGE_DB=$(PORT_RESULTS)/$(1).odb IMAGE_SHAPES=$(PORT_REPORTS)/$(1).shapes \
+             openroad -exit -no_init $(CURDIR)/flow/scripts/save_images.tcl && \
+             $(PYTHON_EXE) $(CURDIR)/flow/scripts/save_images.py \
+             --shapes $(PORT_REPORTS)/$(1).shapes --png $(PORT_REPORTS)/$(1).png
+
+.PHONY: port-synth port-floorplan port-place port-cts port-check port-check-case port-clean
+
+port-synth:
+	$(PORT_FLOW) synth
+	$(call port_script,cell_count,1_3_cell_count)
+
+port-floorplan: port-synth
+	$(PORT_FLOW) floorplan
+	$(call port_image,2_floorplan)
+
+port-place: port-floorplan
+	$(PORT_FLOW) place
+	$(call port_script,place_gate,3_6_place_gate_func,SIGNOFF_MODE=func)
+	$(call port_script,place_gate,3_6_place_gate_shift,SIGNOFF_MODE=shift)
+	$(call port_script,cell_count,3_7_cell_count,COUNT_STAGE=3_place)
+	$(call port_image,3_place)
+
+port-cts: port-place
+	$(PORT_FLOW) cts
+
+port-check:
+	CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/check_floorplan.tcl
+
+# The check must reject a placed partition with a mirrored SRAM and a pin off its mirror track
+port-check-case:
+	mkdir -p $(PORT_WORK)/cases
+	CASE_SOURCE_DB=$(PORT_RESULTS)/3_place.odb CASE_DB=$(PORT_WORK)/cases/floorplan_mirrored_sram.odb \
+	    openroad -exit -no_init $(CURDIR)/tests/cases/floorplan_mirrored_sram.tcl
+	! CHECK_DB=$(PORT_WORK)/cases/floorplan_mirrored_sram.odb CHECK_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(CURDIR)/scripts/check_floorplan.tcl
+
+port-clean:
+	rm -rf $(PORT_WORK)/{logs,objects,reports,results}/asap7/hre_port/$(PORT_VARIANT)
+
+# ----------------------------------------------------------------------
+# Top kenton_hre
+# ----------------------------------------------------------------------
+
+include flow/kenton_hre/top.mk
+
+TOP_RESULTS = $(TOP_WORK)/results/asap7/kenton_hre/base
+
+# ----------------------------------------------------------------------
+# Both levels
+# ----------------------------------------------------------------------
+
+.PHONY: place model-test function function-port function-top early early-port early-top ci
+
+# Every placed database and picture from a clean checkout
+place: port-place port-check
+	$(MAKE) --no-print-directory port-abstract
+	$(MAKE) --no-print-directory top-place
+
+model-test:
+	python3 -m unittest model.test_model
+
+# Testbench, coverage and mutants at each level
+function: function-port function-top
+
+function-port:
+	signoff run signoff/hre_port.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_port
+
+function-top:
+	signoff run signoff/kenton_hre.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+
+# Constraints and taps before routing: the partition on its placed
+# database, the top on its synthesized netlist. Both need the placed
+# partition, and the top also its abstract.
+early: early-port early-top
+
+early-port:
+	signoff run signoff/hre_port.toml --early $(PORT_RESULTS)/3_place.odb --out build/signoff/early_port
+
+early-top:
+	signoff run signoff/kenton_hre.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
+
+# The test command: the model's self-test, then the function checks of
+# both levels beside the flow, which places the partition, holds it to
+# the floorplan targets, shows the check failing on its bad case, and
+# runs the early checks of both levels
+ci: model-test
+	$(MAKE) --no-print-directory -j3 function-port function-top ci-flow
+
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory -j1 port-place
+	$(MAKE) --no-print-directory -j1 port-check
+	$(MAKE) --no-print-directory -j1 port-check-case
+	$(MAKE) --no-print-directory -j1 early-port
+	$(MAKE) --no-print-directory -j1 port-abstract
+	$(MAKE) --no-print-directory -j1 top-synth
+	$(MAKE) --no-print-directory -j1 early-top

@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------
+# top.mk
+# Build targets for the kenton_hre top and partition views
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+HEADER_LANES ?= 2
+NUM_CORES    ?= 8
+RTL_DIR      ?= $(CURDIR)/rtl
+
+# Same list as the partition's; the platform overwrites its own, so the
+# whole list goes on the flow's command line.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                  DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFASRHQNx1_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*
+
+# ----------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------
+
+# The abstract is written from the partition's placed database, one corner
+# a session: with several corners loaded, every view gets the slow
+# clock-to-output. Its SDC loses set_driving_cell first, because
+# write_timing_model would count the port driver into every arc.
+ABSTRACT_STAGE   ?= 3_place
+ABSTRACT_CORNERS ?= slow typical fast
+ABSTRACT_SOURCE  ?= $(CURDIR)/build/hre_port/results/asap7/hre_port/lanes$(HEADER_LANES)
+ABSTRACT_WORK     = $(CURDIR)/build/hre_port_abstract
+ABSTRACT_RESULTS  = $(ABSTRACT_WORK)/results/asap7/hre_port/lanes$(HEADER_LANES)
+
+ABSTRACT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
+                WORK_HOME=$(ABSTRACT_WORK) FLOW_VARIANT=lanes$(HEADER_LANES) \
+                HEADER_LANES=$(HEADER_LANES) RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS="$(DONT_USE_CELLS)" ABSTRACT_SOURCE=$(ABSTRACT_STAGE) \
+                TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: port-abstract
+
+port-abstract: $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).odb
+	mkdir -p $(ABSTRACT_RESULTS)
+	cp $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).odb $(ABSTRACT_RESULTS)/
+	sed '/^set_driving_cell/d' $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).sdc > $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	    $(ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract || exit 1; \
+	done
+
+# ----------------------------------------------------------------------
+# Top kenton_hre
+# ----------------------------------------------------------------------
+
+TOP_WORK = $(CURDIR)/build/kenton_hre
+
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(CURDIR)/flow/kenton_hre/config.mk \
+           WORK_HOME=$(TOP_WORK) HEADER_LANES=$(HEADER_LANES) \
+           RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+           DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# The report runs in the offscreen GUI, which the picture's display
+# settings need
+TOP_REPORT = $(TOP_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl
+
+.PHONY: top-synth top-floorplan top-place top-bumps
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=2_floorplan_report REPORT_STAGE=2_floorplan
+
+top-place: top-floorplan
+	$(TOP_FLOW) place
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
+
+# Bump feed points for the sign-off configuration's [power] table
+top-bumps: top-floorplan
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_bumps.tcl \
+	    RUN_LOG_NAME_STEM=bumps BUMP_STAGE=2_floorplan

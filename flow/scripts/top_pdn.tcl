@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------
+# top_pdn.tcl
+# Power grid of kenton_hre from the rails to M9
+# ----------------------------------------------------------------------
+
+# Global connections
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Top-level grid
+# ----------------------------------------------------------------------
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+# Rails
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# Straps over the top rows in the strips, channel and east column
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Straps over the whole die. M7 crosses every partition's M6 pins at 12.8 um
+# per rail, M8 and M9 carry the current from the bumps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.856 -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 4.8   -pitch 12.8 -offset 3.2
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 4.8   -pitch 12.8 -offset 3.2
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# pdngen's default V6 arrays stand 34 nm apart and V8 arrays too close for
+# the deck, so both get explicit cut pitches (V6 45 nm and V8 57 nm spacing).
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------
+
+# The top's M5 and M6 straps stop at the halo, clear of the partitions'
+# edge pins. M7 joins the partitions' M6 pins.
+set halo $::env(MACRO_ROWS_HALO_X)
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells hre_port -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
