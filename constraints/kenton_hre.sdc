@@ -121,7 +121,7 @@ set_input_delay {*}$aclk_arrival 0 [get_ports axi_rst_n]
 
 # Both reset pins are asynchronous and each one feeds only the first stage
 # of its domain's two-flop synchronizer. The pin-to-synchronizer wire is
-# bounded to one core period instead of a setup check, and an asynchronous
+# bounded to 1 ns instead of a setup check, and an asynchronous
 # edge has no hold requirement.
 set reset_pins [get_ports {rst_n axi_rst_n}]
 set_max_delay -ignore_clock_latency -from $reset_pins 1000

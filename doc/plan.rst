@@ -407,8 +407,10 @@ these rules.
   valid, or a table access pending, or the partition reset.
 * Below the root gate, a stage's data group may have its own gate, enabled by the valid
   of the data that it captures.
-* Every gate is open while its domain is in reset and whenever ``scan_en`` = 1, through
-  the gate's SE pin.
+* The root gate is open while the partition is in reset, so that every register with a
+  reset sees clock edges. The data-group gates follow their valids in reset too, because
+  the registers behind them have no reset.
+* Every gate is open whenever ``scan_en`` = 1, through the gate's SE pin.
 
 The root enable rises in the cycle after a beat enters P1 and never falls while work is
 in flight. The idle detector's minimum count (Kenton-HRE interface specification,
@@ -642,3 +644,22 @@ values, and the value whose count is nearest 218,000 is kept. The estimate of 8 
 25,000 + 18,000 cells is corrected from that synthesis, never padded or cut, because
 the top's port buffers and counters alone give about 22,000. Both counts and the
 chosen value are recorded in runs/.
+
+The first synthesis gave the counts in the following table (run R01, with the placed
+partition of run R02 and the placed top of run R04).
+
+=========================================  ==============  ==============
+Figure                                     HEADER_LANES 2  HEADER_LANES 1
+=========================================  ==============  ==============
+Partition cells at synthesis               27,046          30,920
+Partition flip-flops                       6,080           8,032
+SRAMs in the design                        48              24
+Design at synthesis, with port buffers     about 237,000   about 268,000
+Partition cells placed, taps included      31,298          not placed
+Top cells placed, port buffers included    21,636          not placed
+Design placed                              about 272,000   not placed
+=========================================  ==============  ==============
+
+One lane halves the tables but adds three 512-bit pipeline stages, so it is the larger
+design. ``HEADER_LANES`` = 2 is kept. The planned size is corrected to about 272,000
+placed cells (250,000 without taps and end caps) and 48 SRAMs.

@@ -1,6 +1,6 @@
-===========================================
+=============================================
 R01 First synthesis and the header lane count
-===========================================
+=============================================
 
 1 Run
 =====

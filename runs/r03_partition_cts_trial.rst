@@ -1,6 +1,6 @@
-==============================================
+===============================================
 R03 Partition clock tree with the stock builder
-==============================================
+===============================================
 
 1 Run
 =====

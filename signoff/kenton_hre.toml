@@ -3,7 +3,7 @@
 # Top-level sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = "signoff/kenton_hre.limits.toml"
+include  = ["signoff/kenton_hre.limits.toml", "signoff/kenton_hre_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -52,3 +52,40 @@ scheme = "synchroniser"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized in its own domain"
+
+# ----------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------
+
+# Scan pins come from the tester on the east edge. In func the enable is
+# held low by the test controller; 100 ps is the least budget accepted.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+# Shift runs at 100 MHz; the tester strobes 4.0 ns in and 5.5 ns out
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 5.5]
+
+# Shift keeps the functional budgets on the data and AXI pins
+[[timing.port]]
+name     = "rx*"
+modes    = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+

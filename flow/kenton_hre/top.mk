@@ -76,4 +76,4 @@ top-place: top-floorplan
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: top-floorplan
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_bumps.tcl \
-	    RUN_LOG_NAME_STEM=bumps BUMP_STAGE=2_floorplan
+	    RUN_LOG_NAME_STEM=bumps BUMP_STAGE=2_floorplan BUMP_FILE=$(CURDIR)/signoff/kenton_hre_bumps.toml
