@@ -18,7 +18,7 @@ import hre_model
 from hre_model import MISS, OVERRUN, ROUTED, Flit, PortConfig, PortModel, run_port
 
 # ----------------------------------------------------------------------
-# Helpers
+# Utilities
 # ----------------------------------------------------------------------
 
 def flit_with(fields, gaps=(0, 0, 0, 0)):

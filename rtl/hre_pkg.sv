@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// hre_pkg.sv: constants and field helpers of the partition
+// hre_pkg.sv: constants and field functions of the partition
 // ---------------------------------------------------------------------------
 
 package hre_pkg;
@@ -63,7 +63,7 @@ package hre_pkg;
   localparam logic [63:0] CRC_POLY = 64'h42F0E1EBA9EA3693;
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Field functions
   // ---------------------------------------------------------------------------
 
   // cycles a header may wait for a lane

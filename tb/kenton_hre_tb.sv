@@ -1027,7 +1027,7 @@ module kenton_hre_tb;
   end
 
   // ==========================================================================
-  // Register helpers
+  // Register access tasks
   // ==========================================================================
 
   function automatic logic [15:0] route_addr(input int p, input int dpid);

@@ -9,7 +9,7 @@ set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
 # ----------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------
 
 proc output_net {inst} {
