@@ -117,11 +117,14 @@ early-port:
 early-top:
 	signoff run signoff/kenton_hre.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_top
 
-# The test command: the model's self-test, then the function checks of
-# both levels beside the flow, which places the partition, holds it to
+# The test command: the model's self-test and the four-state reset
+# check with its failing case, then the function checks of both levels
+# beside the flow, which places the partition, holds it to
 # the floorplan targets, shows the check failing on its bad case, and
 # runs the early checks of both levels
 ci: model-test
+	$(MAKE) --no-print-directory -j1 fourstate
+	$(MAKE) --no-print-directory -j1 fourstate-case
 	$(MAKE) --no-print-directory -j3 function-port function-top ci-flow
 
 .PHONY: ci-flow
@@ -133,3 +136,25 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 port-abstract
 	$(MAKE) --no-print-directory -j1 top-synth
 	$(MAKE) --no-print-directory -j1 early-top
+
+# ----------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------
+
+FOURSTATE_WORK = $(CURDIR)/build/fourstate
+FOURSTATE_CASE = $(FOURSTATE_WORK)/case
+
+.PHONY: fourstate fourstate-case
+
+fourstate:
+	FLOW_HOME=$(FLOW_HOME) FOURSTATE_WORK=$(FOURSTATE_WORK) scripts/fourstate.sh $(RTL_DIR)
+
+# The check must report BVALID unknown once its reset is removed
+fourstate-case:
+	rm -rf $(FOURSTATE_CASE)
+	mkdir -p $(FOURSTATE_CASE)
+	cp -r $(RTL_DIR) $(FOURSTATE_CASE)/rtl
+	patch -s -d $(FOURSTATE_CASE) -p1 < tests/cases/fourstate_bad_reset.patch
+	! FLOW_HOME=$(FLOW_HOME) FOURSTATE_WORK=$(FOURSTATE_CASE) scripts/fourstate.sh $(FOURSTATE_CASE)/rtl
+	grep -q '^UNKNOWN s_axi_bvalid ' $(FOURSTATE_CASE)/sim.log
+	grep -qx 'FOURSTATE FAIL' $(FOURSTATE_CASE)/sim.log
