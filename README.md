@@ -41,6 +41,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Coverage, partition | 90% of lines and branches | 99.6% and 98.8% | `make function` |
 | Early sign-off, partition (`signoff --early` on the placed database) | PASS | PARTIAL, every check passed | `make early-port` |
 | Early sign-off, top (`signoff --early` on the synthesized netlist) | PASS | PARTIAL, `constrained` open (one pending row) | `make early-top` |
+| Four-state simulation: no control output unknown after reset | none | none of 54, 200 cycles | `make fourstate` |
 | Idle power ratio, static IR drop, flat timing, DRC, LVS | | not run yet | |
 
 ## Status
@@ -60,8 +61,8 @@ Open (each is listed in `signoff/pending` or below):
 - Clock trees. The stock tree builder failed on the partition (R03): the gated and free
   branches need a designed clock structure.
 - Routing, fill, GDS and hand-off views at both levels, and the full `signoff run`.
-- Flat timing across both levels, idle-to-full power ratio, static IR drop, scan shift
-  simulation and four-state simulation scripts.
+- Flat timing across both levels, idle-to-full power ratio, static IR drop, and the scan
+  shift simulation through every chain; top-level scan chains are not inserted yet.
 - RTL freeze; the die outline is fixed at it.
 
 ## Tools
@@ -75,7 +76,8 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test; testbench, coverage and mutants at both levels; partition flow through placement with its floorplan check and that check's failing case; early sign-off runs of both levels |
+| `make ci` | The test command: model self-test; four-state reset check and its failing case; testbench, coverage and mutants at both levels; partition flow through placement with its floorplan check and that check's failing case; early sign-off runs of both levels |
+| `make fourstate`, `make fourstate-case` | Four-state reset check under Icarus, and its failing case |
 | `make place` | Every placed database and picture, both levels, from a clean checkout |
 | `make port-place`, `make top-place` | One level through placement |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
