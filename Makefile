@@ -119,9 +119,9 @@ early-top:
 
 # The test command: the model's self-test and the four-state reset
 # check with its failing case, then the function checks of both levels
-# beside the flow, which places the partition, holds it to
-# the floorplan targets, shows the check failing on its bad case, and
-# runs the early checks of both levels
+# beside the flow, which places the partition, holds it to the
+# floorplan targets, shifts through every scan chain, shows both checks
+# failing on their bad cases, and runs the early checks of both levels
 ci: model-test
 	$(MAKE) --no-print-directory -j1 fourstate
 	$(MAKE) --no-print-directory -j1 fourstate-case
@@ -132,6 +132,8 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 port-place
 	$(MAKE) --no-print-directory -j1 port-check
 	$(MAKE) --no-print-directory -j1 port-check-case
+	$(MAKE) --no-print-directory -j1 scan-shift
+	$(MAKE) --no-print-directory -j1 scan-shift-case
 	$(MAKE) --no-print-directory -j1 early-port
 	$(MAKE) --no-print-directory -j1 port-abstract
 	$(MAKE) --no-print-directory -j1 top-synth
@@ -158,3 +160,23 @@ fourstate-case:
 	! FLOW_HOME=$(FLOW_HOME) FOURSTATE_WORK=$(FOURSTATE_CASE) scripts/fourstate.sh $(FOURSTATE_CASE)/rtl
 	grep -q '^UNKNOWN s_axi_bvalid ' $(FOURSTATE_CASE)/sim.log
 	grep -qx 'FOURSTATE FAIL' $(FOURSTATE_CASE)/sim.log
+
+# ----------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------
+
+SCAN_WORK = $(CURDIR)/build/scan_shift
+SCAN_CASE = $(SCAN_WORK)/cases
+
+.PHONY: scan-shift scan-shift-case
+
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(PORT_RESULTS)/3_place.odb $(SCAN_WORK)
+
+# The simulation must reject a placed partition with chain 2 cut and tied low
+scan-shift-case:
+	mkdir -p $(SCAN_CASE)
+	CASE_SOURCE_DB=$(PORT_RESULTS)/3_place.odb CASE_DB=$(SCAN_CASE)/scan_broken_chain.odb \
+	    openroad -exit -no_init $(CURDIR)/tests/cases/scan_broken_chain.tcl
+	! FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_CASE)/scan_broken_chain.odb $(SCAN_CASE)/run | tee $(SCAN_CASE)/check.log
+	grep -q '^SCAN FAIL chain 2: ' $(SCAN_CASE)/check.log

@@ -42,6 +42,7 @@ that rest on the SRAMs' typical-only views are estimates.
 | Early sign-off, partition (`signoff --early` on the placed database) | PASS | PARTIAL, every check passed | `make early-port` |
 | Early sign-off, top (`signoff --early` on the synthesized netlist) | PASS | PARTIAL, `constrained` open (one pending row) | `make early-top` |
 | Four-state simulation: no control output unknown after reset | none | none of 54, 200 cycles | `make fourstate` |
+| Scan shift through every partition chain (placed netlist) | 4 chains of about 1,400 | 4 x 1,520, 3,040 bits each, no error | `make scan-shift` |
 | Idle power ratio, static IR drop, flat timing, DRC, LVS | | not run yet | |
 
 ## Status
@@ -61,8 +62,8 @@ Open (each is listed in `signoff/pending` or below):
 - Clock trees. The stock tree builder failed on the partition (R03): the gated and free
   branches need a designed clock structure.
 - Routing, fill, GDS and hand-off views at both levels, and the full `signoff run`.
-- Flat timing across both levels, idle-to-full power ratio, static IR drop, and the scan
-  shift simulation through every chain; top-level scan chains are not inserted yet.
+- Flat timing across both levels, idle-to-full power ratio and static IR drop. The scan
+  shift simulation covers the partition's chains; the top's chains are not inserted yet.
 - RTL freeze; the die outline is fixed at it.
 
 ## Tools
@@ -76,8 +77,9 @@ KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test; four-state reset check and its failing case; testbench, coverage and mutants at both levels; partition flow through placement with its floorplan check and that check's failing case; early sign-off runs of both levels |
+| `make ci` | The test command: model self-test; four-state reset check and its failing case; testbench, coverage and mutants at both levels; partition flow through placement with its floorplan check, the scan shift simulation and both checks' failing cases; early sign-off runs of both levels |
 | `make fourstate`, `make fourstate-case` | Four-state reset check under Icarus, and its failing case |
+| `make scan-shift`, `make scan-shift-case` | Shift through every chain of the placed partition, and a cut chain that must fail |
 | `make place` | Every placed database and picture, both levels, from a clean checkout |
 | `make port-place`, `make top-place` | One level through placement |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
