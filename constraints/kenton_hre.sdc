@@ -5,12 +5,16 @@
 
 # Units are ps and fF, those of the ASAP7 libraries
 
+# Without a mode the constraints serve the flow: func clocks with the
+# scan enable free, so that shift paths get hold repair
+set flow_run 0
 if {[info exists ::sdc_mode]} {
     set mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 } else {
     set mode func
+    set flow_run 1
 }
 if {$mode ni {func shift}} {
     error "kenton_hre.sdc: unknown mode $mode"
@@ -49,6 +53,15 @@ if {$mode eq "shift"} {
     # Shift mode holds every scan flip-flop on its scan input and opens every
     # clock gate through its test enable.
     set_case_analysis 1 [get_ports scan_en]
+}
+
+# Functional operation holds the scan enable low. The flow leaves it free,
+# and its setup paths belong to shift, whose period is ten times longer.
+if {$mode eq "func" && !$flow_run} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+if {$flow_run} {
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------

@@ -300,7 +300,7 @@ module kenton_hre (
     .evt_status  (evt_status[0]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[3:0]),
-    .scan_out    ()
+    .scan_out    (scan_out[3:0])
   );
 
   hre_port u_port1 (
@@ -329,7 +329,7 @@ module kenton_hre (
     .evt_status  (evt_status[1]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[7:4]),
-    .scan_out    ()
+    .scan_out    (scan_out[7:4])
   );
 
   hre_port u_port2 (
@@ -358,7 +358,7 @@ module kenton_hre (
     .evt_status  (evt_status[2]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[11:8]),
-    .scan_out    ()
+    .scan_out    (scan_out[11:8])
   );
 
   hre_port u_port3 (
@@ -387,7 +387,7 @@ module kenton_hre (
     .evt_status  (evt_status[3]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:12]),
-    .scan_out    ()
+    .scan_out    (scan_out[15:12])
   );
 
   hre_port u_port4 (
@@ -416,7 +416,7 @@ module kenton_hre (
     .evt_status  (evt_status[4]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[19:16]),
-    .scan_out    ()
+    .scan_out    (scan_out[19:16])
   );
 
   hre_port u_port5 (
@@ -445,7 +445,7 @@ module kenton_hre (
     .evt_status  (evt_status[5]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[23:20]),
-    .scan_out    ()
+    .scan_out    (scan_out[23:20])
   );
 
   hre_port u_port6 (
@@ -474,7 +474,7 @@ module kenton_hre (
     .evt_status  (evt_status[6]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:24]),
-    .scan_out    ()
+    .scan_out    (scan_out[27:24])
   );
 
   hre_port u_port7 (
@@ -503,7 +503,7 @@ module kenton_hre (
     .evt_status  (evt_status[7]),
     .scan_en     (scan_en),
     .scan_in     (scan_in[31:28]),
-    .scan_out    ()
+    .scan_out    (scan_out[31:28])
   );
 
   // ---------------------------------------------------------------------------------------
@@ -622,7 +622,7 @@ module kenton_hre (
   // Scan
   // ---------------------------------------------------------------------------------------
 
-  // Chains are stitched after synthesis
-  assign scan_out = 35'd0;
+  // Top chains are stitched after synthesis
+  assign scan_out[34:32] = 3'd0;
 
 endmodule

@@ -90,8 +90,12 @@ export SCAN_CHAINS            = 4
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Timing repair waits for the tree, so that the port budgets count from
-# the built tree's mean arrival. Margins are in ps.
+# The clock pin feeds a root cluster of gates and buffers, and the tree
+# builder grows one tree below each branch. After it, the SRAM clocks join
+# the direct branch, the branches are balanced, and timing is repaired
+# against the port budgets, which count from the built tree's mean arrival.
+export LAYER_PARASITICS_FILE  = $(FLOW_SCRIPTS)/port_layer_rc.tcl
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/port_clock_root.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/port_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10

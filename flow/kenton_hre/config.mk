@@ -147,10 +147,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Port budgets count from the built tree, so timing repair waits for the
-# constraints to be read again
+# Each clock pin feeds one buffer or gate for each branch and the tree
+# builder grows one tree below each. The branches are then balanced so that
+# the top's registers meet the partitions' internal registers, and timing
+# repair waits for the constraints to be read again on the built tree.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_balance.tcl
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------
