@@ -40,7 +40,8 @@ port_image = IMAGE_DB=$(PORT_RESULTS)/$(1).odb IMAGE_SHAPES=$(PORT_REPORTS)/$(1)
              $(PYTHON_EXE) $(CURDIR)/flow/scripts/save_images.py \
              --shapes $(PORT_REPORTS)/$(1).shapes --png $(PORT_REPORTS)/$(1).png
 
-.PHONY: port-synth port-floorplan port-place port-cts port-check port-check-case port-clean
+.PHONY: port-synth port-floorplan port-place port-cts port-route port-final port-views \
+        port-check port-check-case port-clean
 
 port-synth:
 	$(PORT_FLOW) synth
@@ -59,6 +60,25 @@ port-place: port-floorplan
 
 port-cts: port-place
 	$(PORT_FLOW) cts
+	$(call port_image,4_cts)
+
+port-route: port-cts
+	$(PORT_FLOW) route
+
+port-final: port-route
+	$(PORT_FLOW) finish
+	$(call port_script,cell_count,6_8_cell_count,COUNT_STAGE=6_final)
+	$(call port_image,6_final)
+
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+PORT_VIEWS = $(CURDIR)/build/views/hre_port
+
+port-views: port-final
+	$(MAKE) --no-print-directory port-abstract ABSTRACT_STAGE=6_final
+	rm -rf $(PORT_VIEWS)
+	mkdir -p $(PORT_VIEWS)
+	cp $(PORT_RESULTS)/6_final.{gds,v,sdc,spef} $(PORT_VIEWS)/
+	cp $(ABSTRACT_RESULTS)/hre_port.lef $(ABSTRACT_RESULTS)/hre_port_{slow,typical,fast}.lib $(PORT_VIEWS)/
 
 port-check:
 	CHECK_DB=$(PORT_RESULTS)/3_place.odb CHECK_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
@@ -83,11 +103,15 @@ include flow/kenton_hre/top.mk
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kenton_hre/base
 
+include scripts/targets.mk
+include scripts/flat.mk
+
 # ----------------------------------------------------------------------
 # Both levels
 # ----------------------------------------------------------------------
 
-.PHONY: place model-test function function-port function-top early early-port early-top ci
+.PHONY: place model-test function function-port function-top early early-port early-top ci \
+        signoff signoff-port signoff-top layout
 
 # Every placed database and picture from a clean checkout
 place: port-place port-check
@@ -96,6 +120,35 @@ place: port-place port-check
 
 model-test:
 	python3 -m unittest model.test_model
+
+# Both levels to GDS: the routed partition and its views, then the top
+# with all eight instances on those views
+layout: port-views
+	$(MAKE) --no-print-directory top-final
+
+# Full sign-off of both levels, then the project's own checks on the
+# final databases. The top's run needs the partition's report.
+signoff-port:
+	signoff run signoff/hre_port.toml
+
+signoff-top:
+	signoff run signoff/kenton_hre.toml
+
+# Every step runs, and the target fails if any of them failed
+signoff: layout
+	status=0; \
+	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+.PHONY: final-checks
+final-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k flat || status=1; \
+	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_RESULTS)/6_final.odb \
+	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # Testbench, coverage and mutants at each level
 function: function-port function-top
@@ -125,7 +178,12 @@ early-top:
 ci: model-test
 	$(MAKE) --no-print-directory -j1 fourstate
 	$(MAKE) --no-print-directory -j1 fourstate-case
-	$(MAKE) --no-print-directory -j3 function-port function-top ci-flow
+	$(MAKE) --no-print-directory -j4 function-port function-top ci-flow ci-latency
+
+.PHONY: ci-latency
+ci-latency:
+	$(MAKE) --no-print-directory -j1 latency
+	$(MAKE) --no-print-directory -j1 latency-case
 
 .PHONY: ci-flow
 ci-flow:
@@ -136,8 +194,15 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 scan-shift-case
 	$(MAKE) --no-print-directory -j1 early-port
 	$(MAKE) --no-print-directory -j1 port-abstract
-	$(MAKE) --no-print-directory -j1 top-synth
+	$(MAKE) --no-print-directory -j1 slvt TARGETS_TOP_DB=
+	$(MAKE) --no-print-directory -j1 slvt-case
+	$(MAKE) --no-print-directory -j1 utilization
+	$(MAKE) --no-print-directory -j1 utilization-case
+	$(MAKE) --no-print-directory -j1 top-floorplan
 	$(MAKE) --no-print-directory -j1 early-top
+	$(MAKE) --no-print-directory -j1 channels TARGETS_TOP_DB=$(TOP_RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory -j1 channels-case TARGETS_TOP_DB=$(TOP_RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory -j1 flat-case
 
 # ----------------------------------------------------------------------
 # Four-state reset simulation

@@ -489,8 +489,9 @@ The north edge has 1,192 pins on 2,729 M5 tracks and the south edge 1,116.
 10.2 Partition size
 -------------------
 
-Partition utilization counts standard cells (fill and decap excluded) and macros over
-the core. The partition is sized for 47% from the cell area of the first scan netlist,
+Partition utilization counts standard cells and macros over the core. Physical-only
+cells (taps, fill and decap) are excluded, as they are from the netlist that sizes the
+partition. The partition is sized for 47% from the cell area of the first scan netlist,
 as a square side rounded up to W mod 0.048 = 0.024 um, with the height rounded up to
 whole placement rows. The estimate before synthesis is derived in the following table.
 

@@ -1317,6 +1317,8 @@ module kenton_hre_tb;
     $display("FIGURE latency_spread_cycles %0d", lat_high - lat_low);
     $display("FIGURE busy_start_ns %0.1f", busy_start);
     $display("FIGURE busy_end_ns %0.1f", busy_end);
+    for (int p = 0; p < PORTS; p++)
+      $display("LATENCY port %0d min %0d max %0d", p, lat_min[p], lat_max[p]);
 
     check_counters();
 

@@ -60,7 +60,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # settings need
 TOP_REPORT = $(TOP_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl
 
-.PHONY: top-synth top-floorplan top-place top-bumps
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-bumps
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -72,6 +72,16 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 	$(TOP_REPORT) RUN_LOG_NAME_STEM=3_place_report REPORT_STAGE=3_place
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
+	$(TOP_REPORT) RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final
 
 # Bump feed points for the sign-off configuration's [power] table
 top-bumps: top-floorplan
