@@ -88,7 +88,7 @@ tbl_addr      in   10     north, centre       450 ps  routing word DPID[11:2], o
 tbl_wdata     in   32     north, centre       450 ps  write data
 tbl_wstrb     in   4      north, centre       450 ps  byte enables
 tbl_limit     in   16     north, centre       450 ps  ACCESS_LIMIT
-tbl_ack       out  1      north, centre       600 ps  one-cycle acknowledge
+tbl_ack       out  1      north, centre       600 ps  one-cycle acknowledge, registered
 tbl_err       out  1      north, centre       600 ps  with ``tbl_ack``, access timed out
 tbl_rdata     out  32     north, centre       600 ps  read data, zero outside ``tbl_ack``
 evt_status    out  8      north, centre       600 ps  2 bits per slot position

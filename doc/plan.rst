@@ -329,8 +329,8 @@ Software reaches the tables through the top's table master and the partition's
 selects the 32-bit half of the row. For the translation table ``tbl_addr[7:0]`` is the
 row. An access is served as follows.
 
-* A CONTROL access (``tbl_sel`` = 2) is applied at once and acknowledged in the next
-  cycle, without a free cycle.
+* A CONTROL access (``tbl_sel`` = 2) is applied at once and acknowledged two cycles
+  later, without a free cycle.
 * A table read reads lane 0's SRAM in a free cycle and returns the 32-bit word.
 * A table write reads lane 0's row in a free cycle, replaces the bytes enabled by
   ``tbl_wstrb``, and writes the row to that SRAM in every lane in one cycle in which no
@@ -342,6 +342,8 @@ Kenton-HRE interface specification, section 8. A pending access holds the root c
 gate open, and the table port drives an SRAM only in a cycle in which its own pending
 flag holds the gate open, so an SRAM is never written on a stopped clock. A core reset
 aborts an access, and nothing is written unless the write cycle has already happened.
+The acknowledge, error and read data leave the partition from registers, one cycle after
+the access ends, because the top's read-data OR bus spans the die.
 
 8 Clocks, resets and clock gating
 =================================
@@ -395,7 +397,8 @@ section 11.
 8.3 Clock gating
 ----------------
 
-Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``hre_clock_gate``. The gates follow
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` behind ``hre_clock_gate``, sized up to
+``ICGx4_ASAP7_75t_R`` by the clock tree scripts where it drives a tree. The gates follow
 these rules.
 
 * Valid, start and route-valid bits and every control register run on the free clock.
@@ -416,6 +419,33 @@ The root enable rises in the cycle after a beat enters P1 and never falls while 
 in flight. The idle detector's minimum count (Kenton-HRE interface specification,
 section 10) exceeds the 13-cycle die-pin latency, so ``pipe_clk_en`` never drops while a
 beat seen at the die pin is still on its way to the partition that processes it.
+
+8.4 Clock trees
+---------------
+
+Every clock gate of the partition sits in a root cluster at the clock pin, so that no
+gate is a leaf of another tree. Each branch starts at the pin with exactly two cells
+ahead of its tree, as given in the following table.
+
+===========  ============  ====================  ===================================
+Branch       First cell    Second cell           Sinks
+===========  ============  ====================  ===================================
+data groups  root gate     data gate (8)         gated data registers of P2 to Pn
+direct       root gate     direct buffer         other registers behind the root gate
+memory       root gate     memory buffer         the six SRAMs
+free         level buffer  free buffer           valid, start and control registers
+first gates  level buffer  P1, F1 and row gates  P1 data, F1 data, table row
+===========  ============  ====================  ===================================
+
+A tree of ``BUFx12_ASAP7_75t_L`` is grown below each of the 14 branch nets, and delay
+buffers at the branch roots then bring every branch's mean arrival at its sinks within
+10 ps of the latest branch's. The gates' enables are launched at the full insertion and
+captured at the pin, so the insertion delay is kept near 340 ps at the slow corner.
+
+The top follows the same rule with a buffer for the partitions' clock pins, a buffer for
+its own registers and its clock gate at each clock pin. Its own registers are balanced
+against the partitions' clock pins plus the partition's internal latency, which the top
+reads as the midpoint of the clock tree paths in the partition's slow view.
 
 9 Modes and scan
 ================

@@ -182,12 +182,18 @@ module hre_table_port
   // Response
   // ---------------------------------------------------------------------------
 
+  // The response leaves the partition from registers, one cycle after the
+  // ACK state, because the top's read-data OR bus spans the die
+  logic acknowledge;
   logic read_done;
 
-  assign read_done = tbl_ack & ~access_write & ~access_error;
+  assign acknowledge = state == ACK;
+  assign read_done   = acknowledge & ~access_write & ~access_error;
 
-  assign tbl_ack   = state == ACK;
-  assign tbl_err   = tbl_ack & access_error;
-  assign tbl_rdata = ~read_done ? 32'd0 : access_half ? row[63:32] : row[31:0];
+  always_ff @(posedge clk) begin
+    tbl_ack   <= ~rst & acknowledge;
+    tbl_err   <= ~rst & acknowledge & access_error;
+    tbl_rdata <= ~read_done ? 32'd0 : access_half ? row[63:32] : row[31:0];
+  end
 
 endmodule

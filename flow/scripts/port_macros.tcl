@@ -95,43 +95,6 @@ foreach translation $lane_names side {north south} {
     }
 }
 
-# ----------------------------------------------------------------------
-# Feedthrough register
-# ----------------------------------------------------------------------
-
-# The registers that ft_in feeds are held to the east half between the two
-# groups (below the group with one lane), where the bus crosses from the
-# north pins to the south pins. Other cells may share the region.
-set halo [lindex $::env(MACRO_PLACE_HALO) 1]
-set west $core_right
-set north_edge $core_top
-set south_edge $core_bottom
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set west [expr {min($west, [micron [$box xMin]])}]
-    if {[micron [$box yMax]] > ($core_top + $core_bottom) / 2} {
-        set north_edge [expr {min($north_edge, [micron [$box yMin]] - $halo)}]
-    } else {
-        set south_edge [expr {max($south_edge, [micron [$box yMax]] + $halo)}]
-    }
-}
-set region [odb::dbRegion_create $block feedthrough]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($west * $dbu)}] [expr {round($south_edge * $dbu)}] \
-    [expr {round($core_right * $dbu)}] [expr {round($north_edge * $dbu)}]
-set group [odb::dbGroup_create $region feedthrough]
-foreach cell [get_fanout -from [get_ports ft_in*] -endpoints_only -only_cells -flat] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {![[$inst getMaster] isBlock]} {
-        $group addInst $inst
-    }
-}
-lappend report [format "%-6s %-48s %-16s %9.3f %9.3f %9.3f %9.3f" region feedthrough \
-    "[llength [$group getInsts]] cells" $west $south_edge $core_right $north_edge]
-
 set channel_file [open $::env(REPORTS_DIR)/2_macros.txt w]
 puts $channel_file [join $report \n]
 close $channel_file
