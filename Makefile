@@ -105,6 +105,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/kenton_hre/base
 
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/scan_top.mk
 
 # ----------------------------------------------------------------------
 # Both levels
@@ -148,6 +149,8 @@ final-checks:
 	$(MAKE) --no-print-directory -k flat || status=1; \
 	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_RESULTS)/6_final.odb \
 	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	    SCAN_PORT_DB=$(PORT_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
 # Testbench, coverage and mutants at each level

@@ -478,10 +478,12 @@ inverted when n is odd. Chain lengths are recorded in runs/.
 The die holds two rows of four partitions. Column c (0 to 3, west to east) holds
 ``u_port(2c)`` in the north row, placed R0, and ``u_port(2c+1)`` in the south row,
 placed MY. From west to east the die has a 5 um margin, four partition columns with
-12 um channels between them and a 20 um column for the top logic. From north to south
-it has a 10 um strip for the receive buffers and the north row's control wiring, the
-north row, a 12 um row channel that also carries the south row's control wiring, the
-south row and a 10 um strip for the core-side buffers. Receive pins lie on the north
+2 um channels between them and a 20 um column for the top logic. No signal runs between
+columns, because every bus crosses the rows, so the column channels only separate the
+partitions' power grids. From north to south the die has a 13 um strip for the receive
+buffers and the north row's control wiring, the north row, a 12 um row channel that also
+carries the south row's control wiring, the south row and a 6.5 um strip for the
+core-side buffers. Receive pins lie on the north
 edge and core-side pins on the south edge, both in port order, and AXI4-Lite, clocks,
 resets and scan on the east edge.
 
@@ -536,8 +538,9 @@ total                                                             8,062
 core at 47%                  8,062 / 0.47                         17,153
 ===========================  ===================================  ==========
 
-The side is about 131.0 um, and W = 131.016 um meets the mirror rule. The outline is set
-at the first synthesis and recorded in runs/. At ``HEADER_LANES`` = 1 the SRAMs take
+The estimate gives a side of about 131.0 um. The first scan netlist set the core to
+130.842 x 130.680 um (47.07% without physical-only cells) and the outline to W = 133.032
+um with a 1.08 um core margin, which meets the mirror rule. At ``HEADER_LANES`` = 1 the SRAMs take
 1,756 um2 and the same rule applies.
 
 The six SRAMs sit in the east half in two groups of three, one per lane. A group is a
@@ -559,23 +562,23 @@ control wiring of one row is 173 wires at the east end, made of 67 broadcast wir
 (``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``, ``tbl_wstrb``, ``tbl_limit``,
 reset and ``scan_en``), the row's 34-wire read-data OR bus with acknowledge and error,
 and 18 wires for each of the four partitions. It needs at least 2 x 173 / 36.5 = 9.5 um,
-so the north strip is 10 um (47% of its tracks) and the 12 um row channel uses 39%. The
-vertical buses cross the strips and the row channel on M5 without horizontal tracks.
-The south strip carries no horizontal bus and is given 10 um for the core-side buffers
-and the hold buffers that the 0 ps minimum output delay calls for. The east column is
-20 um wide and holds about 13,000 top cells, about 2,000 um2 in 5,880 um2.
+so the north strip needs at least 10 um and the 12 um row channel uses 39%. The north
+strip is 13 um, because it also holds the 4,112 receive buffers. The vertical buses
+cross the strips and the row channel on M5 without horizontal tracks. The south strip
+carries no horizontal bus and holds the 4,464 core-side buffers in 6.5 um. The east
+column is 20 um wide and holds about 11,000 top cells.
 
-The die size is derived in the following table.
+The die size at RTL freeze is given in the following table. Every figure is a multiple
+of the 0.048 um grid, and the partition outline is 133.032 um square.
 
-===============  =====================================  =========
-Direction        Items                                  Size (um)
-===============  =====================================  =========
-west to east     5 + 4 x 131.016 + 3 x 12 + 20          585.1
-north to south   10 + 131.0 + 12 + 131.0 + 10           294.0
-===============  =====================================  =========
+===============  ===============================================  =========
+Direction        Items                                            Size (um)
+===============  ===============================================  =========
+west to east     5.04 + 4 x 133.032 + 3 x 2.04 + 20.04            563.328
+north to south   6.48 + 133.032 + 11.976 + 133.032 + 13.02        297.540
+===============  ===============================================  =========
 
-The die is 1.99 times as wide as tall. Its outline is fixed at RTL freeze from the
-partition outline recorded in runs/.
+The die is 1.89 times as wide as tall.
 
 11 Budgets and limits
 =====================
@@ -660,6 +663,22 @@ Vertical data wiring stays on M5 in the strips and the row channel and uses M5 a
 where the feedthrough crosses the SRAMs. Every port passes the whole pipeline of one
 partition and one F1 (section 6). Feedthroughs exist in all eight instances, and
 ``u_port(2c).ft_out[557:514]`` is unused.
+
+The plan of each port is given in the following table. The processing partition adds
+9 cycles and the F1 station 1, so every port has a die-pin latency of 10 cycles.
+
+====  ==========  =================================  ===============================  ======
+Port  Processed   Receive bus                        Core-side bus                    Cycles
+====  ==========  =================================  ===============================  ======
+0     u_port0     north pins, M5                     F1 in u_port1, M5 and M6         9 + 1
+1     u_port1     F1 in u_port0, M5 and M6           south pins, M5                   1 + 9
+2     u_port2     north pins, M5                     F1 in u_port3, M5 and M6         9 + 1
+3     u_port3     F1 in u_port2, M5 and M6           south pins, M5                   1 + 9
+4     u_port4     north pins, M5                     F1 in u_port5, M5 and M6         9 + 1
+5     u_port5     F1 in u_port4, M5 and M6           south pins, M5                   1 + 9
+6     u_port6     north pins, M5                     F1 in u_port7, M5 and M6         9 + 1
+7     u_port7     F1 in u_port6, M5 and M6           south pins, M5                   1 + 9
+====  ==========  =================================  ===============================  ======
 
 13 Sizing parameter
 ===================

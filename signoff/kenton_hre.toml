@@ -89,3 +89,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_out[32]", "scan_out[33]", "scan_out[34]"]
+stage  = "layout"
+reason = "the top's flip-flops are swapped for scan cells and stitched into chains 32 to 34 after placement"

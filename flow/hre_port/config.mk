@@ -99,3 +99,9 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/port_clock_root.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/port_clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/port_fastroute.tcl

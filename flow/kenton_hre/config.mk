@@ -118,6 +118,7 @@ export TOP_EAST_PIN_BAND_UM  = 2.16
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_outline.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_fence.tcl
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
@@ -141,6 +142,8 @@ export GPL_TIMING_DRIVEN      = 1
 # reverts. The strips and channels are sized for their wiring instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export SCAN_MAX_LENGTH        = 1520
 export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
 
 # ----------------------------------------------------------------------

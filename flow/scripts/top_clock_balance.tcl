@@ -43,7 +43,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The partitions' branch spans the die. Its long wires are cut into 60 um
+# pieces, so that its delay is mostly in cells, which track the registers'
+# delay buffers across corners, where wire delay does not.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 estimate_parasitics -placement
 balance_branches $names [dict create clk_partitions $partition_latency] BUFx4_ASAP7_75t_L 10.0
 
@@ -61,7 +66,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold repair on the receive and core-side paths needs more cells than the
+# default share of the netlist, and the delay cells, which the platform bars
+# with the other small cells, save most of them
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,6 +18,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
 set branch_nets {}
+set cluster_cells {}
 foreach port {clk axi_clk} {
     set clock_net [[$block findBTerm $port] getNet]
     set loads [clock_loads $clock_net]
@@ -64,9 +65,13 @@ foreach port {clk axi_clk} {
         $inst setPlacementStatus PLACED
         incr index
     }
+    lappend cluster_cells {*}$cluster
 }
 
 detailed_placement
+foreach inst $cluster_cells {
+    $inst setPlacementStatus FIRM
+}
 
 set names {}
 foreach net $branch_nets {
