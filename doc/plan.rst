@@ -538,9 +538,9 @@ total                                                             8,062
 core at 47%                  8,062 / 0.47                         17,153
 ===========================  ===================================  ==========
 
-The estimate gives a side of about 131.0 um. The first scan netlist set the core to
-130.842 x 130.680 um (47.07% without physical-only cells) and the outline to W = 133.032
-um with a 1.08 um core margin, which meets the mirror rule. At ``HEADER_LANES`` = 1 the SRAMs take
+The estimate gives a side of about 131.0 um. The scan netlist at RTL freeze sets the
+core to 131.058 x 130.950 um (47.01%) and the outline to W = 133.224 um with a 1.08 um
+core margin, which meets the mirror rule. At ``HEADER_LANES`` = 1 the SRAMs take
 1,756 um2 and the same rule applies.
 
 The six SRAMs sit in the east half in two groups of three, one per lane. A group is a
@@ -569,13 +569,13 @@ carries no horizontal bus and holds the 4,464 core-side buffers in 6.5 um. The e
 column is 20 um wide and holds about 11,000 top cells.
 
 The die size at RTL freeze is given in the following table. Every figure is a multiple
-of the 0.048 um grid, and the partition outline is 133.032 um square.
+of the 0.012 um grid, and the partition outline is 133.224 um square.
 
 ===============  ===============================================  =========
 Direction        Items                                            Size (um)
 ===============  ===============================================  =========
-west to east     5.04 + 4 x 133.032 + 3 x 2.04 + 20.04            563.328
-north to south   6.48 + 133.032 + 11.976 + 133.032 + 13.02        297.540
+west to east     5.04 + 4 x 133.224 + 3 x 2.04 + 20.028           564.084
+north to south   6.48 + 133.224 + 11.976 + 133.224 + 13.176       298.080
 ===============  ===============================================  =========
 
 The die is 1.89 times as wide as tall.
