@@ -157,6 +157,15 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_balance.tcl
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# The top's remaining setup misses are die-crossing paths that sizing cannot
+# mend, and repair after global routing spent its time on them without
+# moving the worst slack, so routing goes on from the tree's repair
+export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------
