@@ -14,6 +14,13 @@ R01    hre_port, two and one lanes   synthesis     --        --           --    
 R02    hre_port, two lanes           placement     +31.2     0            -3.1 (1)  --        --     4,725 cells
 R03    hre_port, two lanes           clock tree    -471.9    -324,723     failed    --        --     --
 R04    kenton_hre, eight partitions  placement     -90.3     -159.0       -0.0 (1)  --        --     167,611 die
+R05    hre_port, two lanes           clock tree    +1.1      0            +7.7      --        --     --
+R06    kenton_hre, three trials      clock tree    -286.5    -14,126      -121.3    --        --     --
+R07    hre_port, registered rdata    routing       +7.8      0            -0.1 (2)  0         0      17,748 die
+R08    hre_port, registered rdata    sign-off      see (3)   --           -4.8      --        0      17,748 die
+R09    kenton_hre, eight partitions  clock tree    -121.3    -8,745       -64.7     0         --     168,140 die
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
+(2) The flow's final report with its own parasitics.
+(3) The sign-off run's figures are in its record.

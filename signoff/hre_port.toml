@@ -55,3 +55,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped for scan cells and stitched into four chains after placement"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["core_route[10]"]
+reason = "the OVERRUN bit of slot position 0 is 0 by design, because the first header of a beat is never overrun (Kenton-HRE specification, section 4)"

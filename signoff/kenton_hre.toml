@@ -99,3 +99,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_out[32]", "scan_out[33]", "scan_out[34]"]
 stage  = "layout"
 reason = "the top's flip-flops are swapped for scan cells and stitched into chains 32 to 34 after placement"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["core0_route[10]", "core1_route[10]", "core2_route[10]", "core3_route[10]", "core4_route[10]", "core5_route[10]", "core6_route[10]", "core7_route[10]"]
+reason = "the OVERRUN bit of slot position 0 is 0 by design, because the first header of a beat is never overrun (Kenton-HRE specification, section 4)"

@@ -9,81 +9,97 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Placed top level, run R04](runs/images/kenton_hre_3_place_small.png)
+![Placed top level with all eight partitions, run R09](runs/images/kenton_hre_3_place_r09_small.png)
 
-The design is **not signed off**. It has reached a placed partition and a placed top
-level (runs R02 and R04); clock trees, routing, GDS and the full sign-off run are the
-next work.
+The design is **not signed off**. This commit holds the first full pass of both levels:
+designed clock trees, scan chains at both levels, routing, fill and GDS, and the
+sign-off runs named in the table below. The partition closes its own timing; the top
+misses setup on die-crossing paths and hold at some partition inputs, and each miss is
+listed in `signoff/pending` with its cause.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, at the commit that lands
-this file unless another commit is named. Timing figures are at the slow corner with
-5% derates and the specification's uncertainty, on placed databases with estimated
-parasitics and an ideal clock, so they are trial figures, not sign-off figures. Figures
-that rest on the SRAMs' typical-only views are estimates.
+this file. Partition timing comes from its full sign-off run (R08, `make signoff-port`)
+on the routed database of R07: slow corner for setup, fast corner for hold, 5% derates
+and the specification's uncertainty. Top figures are from the clock tree stage of the
+routed top's run (R09), with placement parasitics. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, slow corner | 1.0 GHz, WNS no worse than -50 ps at placement | +31.2 ps | R02 |
-| Core clock, top, slow corner | 1.0 GHz | -90.3 ps, TNS -159 ps (`scan_en` into the partitions) | R04 |
-| Hold, fast corner, top (ideal clock) | >= 0 | -0.0 ps | R04 |
+| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R08 |
+| Hold, partition, fast corner | >= 0 | -4.8 ps on one input path (`ft_in[512]`), 12,618 of 12,619 endpoints met | R08 |
+| Core clock, top, setup | 1.0 GHz | -121 ps after repair at the tree (read-data OR bus and event counters across the die) | R09 |
+| Hold, top, fast corner | >= 0 | -64.7 ps at `u_port0/ft_in[512]`, TNS -1,120 ps after repair at the tree | R09 |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
-| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles | bench run `workload` |
-| Latency spread over ports | 0 | 0 | bench run `workload` |
-| Partition utilization | 47% | 47.1% floorplan, 48.1% placed | R02 |
-| SLVT share | at most 32% | 17.3% (partition, placed) | R02 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | R04 |
-| Die aspect ratio | about 2:1 | 563.3 x 297.5 um | R04 |
-| Placed size | about 218,000 cells, 48 SRAMs | 272,037 cells (8 x 31,298 + 21,653, taps included), 48 SRAMs; the specification corrects the plan | R01, R02, R04 |
+| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
+| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
+| Partition utilization | 47% | 47.01% at the floorplan | `make utilization` |
+| SLVT share | at most 32% | 14.7% (routed partition) | R07 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` |
+| Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
+| Routed partition | DRC and LVS clean | 0 router violations, DRC and LVS passed in sign-off | R07, R08 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 93% and 95% | `make function` |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 93% and 85% | `make function` |
-| Coverage, partition | 90% of lines and branches | 99.6% and 98.8% | `make function` |
-| Early sign-off, partition (`signoff --early` on the placed database) | PASS | PARTIAL, every check passed | `make early-port` |
-| Early sign-off, top (`signoff --early` on the synthesized netlist) | PASS | PARTIAL, `constrained` open (one pending row) | `make early-top` |
-| Four-state simulation: no control output unknown after reset | none | none of 54, 200 cycles | `make fourstate` |
-| Scan shift through every partition chain (placed netlist) | 4 chains of about 1,400 | 4 x 1,520, 3,040 bits each, no error | `make scan-shift` |
-| Idle power ratio, static IR drop, flat timing, DRC, LVS | | not run yet | |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 93% and 80% | `make function` |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | `make function` |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128, all 35 chains shifted on placed netlists | `make scan-shift`, `make scan-shift-top` |
+| Idle-to-full power ratio, static IR drop, flat timing | | not measured in this pass | |
 
 ## Status
 
 Closed:
-- Specification, interface specification and design review (`doc/`).
-- Reference model and its vectors (`model/`, `tb/vectors/`), and the self-checking
-  testbench (`tb/`), written from the specification.
-- Full-size RTL of both levels at HEADER_LANES = 2 (`rtl/`), chosen at the first
-  synthesis (run R01).
-- Constraints by mode (`constraints/`), synthesis, floorplan, pins, power grid, scan
-  swap and stitch, and placement scripts for both levels (`flow/`).
-- Placed partition within 5% of the period (R02), placed top with all eight partitions
-  from the partition's abstract (R04).
+- Specification, interface specification and design review (`doc/`), with the clock
+  tree structure, the die as built and the bus plan of every port.
+- Reference model, vectors and the self-checking testbench, written from the
+  specification.
+- Full-size RTL of both levels at HEADER_LANES = 2. The table response of the partition
+  is registered (a change that the top's clock tree trial called for, R06).
+- Designed clock trees at both levels (R05, R06): every clock gate in a root cluster at
+  the clock pin, one tree per branch, branches balanced to 24 ps in the partition, and
+  the top balanced against the partition's latency from its slow view.
+- Scan chains at both levels and a shift simulation through all 35 chains of the top.
+- Partition routed, filled and written to GDS, with its hand-off views
+  (`make port-views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), and its
+  full sign-off run (R08).
+- Project checks for SLVT share, utilization, channels, latency on every port, flat
+  timing and skew at partition-to-partition paths, each shown failing on a bad input.
 
-Open (each is listed in `signoff/pending` or below):
-- Clock trees. The stock tree builder failed on the partition (R03): the gated and free
-  branches need a designed clock structure.
-- Routing, fill, GDS and hand-off views at both levels, and the full `signoff run`.
-- Flat timing across both levels, idle-to-full power ratio and static IR drop. The scan
-  shift simulation covers the partition's chains; the top's chains are not inserted yet.
-- RTL freeze; the die outline is fixed at it.
+Open (each miss of a sign-off run is listed in `signoff/pending`):
+- The top: routing, fill and GDS were running at this commit, so the top has no full
+  sign-off run, no static IR drop with the bump model and no flat timing yet.
+- Top setup: the read-data OR bus and the event counters cross the die in one cycle.
+  The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
+  registering it at the partition pin is the next RTL change, and the RTL is not frozen.
+- Partition hold: one input path, 4.8 ps, to be mended by a delay cell in an ECO on the
+  routed database.
+- Idle-to-full power ratio: the project script is not finished.
+- Surviving mutants: partition 14, 18, 96, 98, 101, 108 (108 is the reset term of the
+  registered `tbl_err`); top 18, 27, 97.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also needs OpenROAD-flow-scripts with its asap7
-platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+platform (`$FLOW_HOME`), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog,
 KLayout and Python 3.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test; four-state reset check and its failing case; testbench, coverage and mutants at both levels; partition flow through placement with its floorplan check, the scan shift simulation and both checks' failing cases; early sign-off runs of both levels |
-| `make fourstate`, `make fourstate-case` | Four-state reset check under Icarus, and its failing case |
-| `make scan-shift`, `make scan-shift-case` | Shift through every chain of the placed partition, and a cut chain that must fail |
-| `make place` | Every placed database and picture, both levels, from a clean checkout |
-| `make port-place`, `make top-place` | One level through placement |
+| `make ci` | The test command: model self-test; four-state reset check; testbench, coverage and mutants at both levels; latency on every port; partition flow through placement with the floorplan, SLVT and utilization checks and the scan shift simulation; top synthesis and floorplan with the channel check; early sign-off of both levels; the failing case of every project check |
+| `make signoff` | Both levels from a clean checkout to GDS, their full sign-off runs, flat timing, the target checks and the top's scan shift on the final databases |
+| `make layout` | Both levels to GDS, and the partition's hand-off views |
+| `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | The partition to a stage |
+| `make top-place`, `top-cts`, `top-route`, `top-final` | The top to a stage |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
+| `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels` | One project check; each has a `-case` target that must fail |
+| `make scan-shift`, `make scan-shift-top` | Shift through every chain of the partition, or of the top with all eight partitions |
+| `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at both corners, with skew at partition-to-partition paths |
 
 `build/` holds every result and is never committed.
 
