@@ -43,9 +43,21 @@ DRC, LVS, routing          clean             DRC on 40 of 196 windows
 gatesim, equiv, rtl        passed            equiv and rtl with ``scan_en`` = 0
 =========================  ================  =========================================
 
+The second run, with ``--record``, passed 27 checks and failed only slack, on the two
+pending hold items. Its verdict line read as follows.
+
+.. code-block:: text
+
+   SIGNOFF FAIL hre_port (not signed off): 27 passed; failed: slack; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
 3 Not checked here
 ==================
 
 The DRC deck ran on 40 of the die's 196 windows, and 12,256 markers of 14 rules that
 stock blocks also break were not judged by it. Power and IR drop rest on the SRAMs'
 stated power. The rtl check left 128 of 19,811 compare points to 20,000 random cycles.
+The pending list was written while the second run was under way, so whether its rows
+turn the verdict to OPEN is checked by a slack-only run of its own. The partition's
+timing views are written by the flow from placement-estimated parasitics, so their
+clock tree paths equal those of the clock tree stage (329.7 ps at the slow corner).

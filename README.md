@@ -40,12 +40,14 @@ typical-only views are estimates.
 | Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` |
 | Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
 | Routed partition | DRC and LVS clean | 0 router violations, DRC and LVS passed in sign-off | R07, R08 |
+| Full sign-off run, partition | SIGNOFF PASS | FAIL: 27 checks passed, slack failed on the one pending hold path | R08 |
+| Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R08 |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 93% and 95% | `make function` |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 93% and 80% | `make function` |
 | Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | `make function` |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128, all 35 chains shifted on placed netlists | `make scan-shift`, `make scan-shift-top` |
-| Idle-to-full power ratio, static IR drop, flat timing | | not measured in this pass | |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted with the routed partition netlist in the placed top | `make scan-shift`, `make scan-shift-top` |
+| Idle-to-full power ratio, static IR drop of the top, flat timing | | not measured in this pass | |
 
 ## Status
 
@@ -59,7 +61,8 @@ Closed:
 - Designed clock trees at both levels (R05, R06): every clock gate in a root cluster at
   the clock pin, one tree per branch, branches balanced to 24 ps in the partition, and
   the top balanced against the partition's latency from its slow view.
-- Scan chains at both levels and a shift simulation through all 35 chains of the top.
+- Scan chains at both levels and a shift simulation through all 35 chains of the top,
+  run with the routed partition netlist in every instance.
 - Partition routed, filled and written to GDS, with its hand-off views
   (`make port-views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), and its
   full sign-off run (R08).
