@@ -57,7 +57,8 @@ pending hold items. Its verdict line read as follows.
 The DRC deck ran on 40 of the die's 196 windows, and 12,256 markers of 14 rules that
 stock blocks also break were not judged by it. Power and IR drop rest on the SRAMs'
 stated power. The rtl check left 128 of 19,811 compare points to 20,000 random cycles.
-The pending list was written while the second run was under way, so whether its rows
-turn the verdict to OPEN is checked by a slack-only run of its own. The partition's
+The pending list was written while the second run was under way. A slack-only run
+with the list (``--only slack``) reads ``open: slack``, so a whole run on this database
+would end SIGNOFF OPEN. The partition's
 timing views are written by the flow from placement-estimated parasitics, so their
 clock tree paths equal those of the clock tree stage (329.7 ps at the slow corner).
