@@ -11,11 +11,12 @@ idle detection.
 
 ![Placed top level with all eight partitions, run R09](runs/images/kenton_hre_3_place_r09_small.png)
 
-The design is **not signed off**. This commit holds the first full pass of both levels:
-designed clock trees, scan chains at both levels, routing, fill and GDS, and the
-sign-off runs named in the table below. The partition closes its own timing; the top
-misses setup on die-crossing paths and hold at some partition inputs, and each miss is
-listed in `signoff/pending` with its cause.
+The design is **not signed off**. This commit holds most of the first full pass:
+designed clock trees and scan chains at both levels, and the partition routed, written
+to GDS and through its full sign-off run, which fails only on one hold path of 4.8 ps
+(listed in `signoff/pending`). The top has been placed and given its clock tree with
+all eight partitions; its routing, GDS and sign-off run are open, and it misses setup
+on die-crossing paths (R09).
 
 ## Targets and results
 
