@@ -77,7 +77,8 @@ Open (each miss of a sign-off run is listed in `signoff/pending`):
   The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
   registering it at the partition pin is the next RTL change, and the RTL is not frozen.
 - Partition hold: one input path, 4.8 ps, to be mended by a delay cell in an ECO on the
-  routed database.
+  routed database. No ECO stage has landed: a first trial placed six delay cells, but
+  its incremental detailed routing re-routed the whole block and was stopped.
 - Idle-to-full power ratio: the project script is not finished.
 - Surviving mutants: partition 14, 18, 96, 98, 101, 108 (108 is the reset term of the
   registered `tbl_err`); top 18, 27, 97.
