@@ -1,17 +1,17 @@
-=============================================
-R09 Top with all eight partitions, clock tree
-=============================================
+=========================================
+R09 Top with all eight partitions, routed
+=========================================
 
 1 Run
 =====
 
-``make top-place`` and the top's clock tree and routing stages (5 and 6 threads) on the
+``make top-place`` and the top's clock tree, routing and final stages (5 and 6 threads) on the
 commit that registers the partition's table response, with the partition's views
 written from its clock-tree database of R07's run. The top's flip-flops were swapped for
 scan cells at the floorplan and stitched after global placement into chains 32 (964),
 33 (965) and 34 (128). Routing continues without repair after global routing.
 
-.. image:: images/kenton_hre_3_place_r09.png
+.. image:: images/kenton_hre_6_final.png
    :width: 700
 
 2 Result
@@ -30,7 +30,10 @@ clock tree               partitions' pins at 470.7 ps, internal latency 266.4 to
 repair at the tree       setup -268.1 to -121.3 ps, hold -79.1 to -64.7 ps, 981 hold
                          buffers, 176 repair buffers
 global routing           0 overflow
-detailed routing         running at this commit (6,485 violations after the first pass)
+detailed routing         0 violations after 5 iterations, 2 hours beside other runs
+final report             slow setup -88.3 ps (TNS -36,895 ps), fast hold -11.6 ps (TNS
+                         -40.3 ps), 104,576 top cells with fill, GDS with all eight
+                         partitions merged
 =======================  ===================================================================
 
 Setup repair ended with 47 endpoints below zero (TNS -8,745 ps), the worst at
@@ -54,4 +57,6 @@ die from the east clock pin.
 4 Not checked here
 ==================
 
-The top has no sign-off run, IR drop or flat timing at this commit.
+The top's full sign-off run, flat timing and the shift simulation on its final database
+were not run at this commit. The final report's figures come from the flow's script
+with its own parasitics.

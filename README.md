@@ -9,14 +9,13 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Placed top level with all eight partitions, run R09](runs/images/kenton_hre_3_place_r09_small.png)
+![Routed top level with all eight partitions, run R09](runs/images/kenton_hre_6_final_small.png)
 
 The design is **not signed off**. This commit holds most of the first full pass:
-designed clock trees and scan chains at both levels, and the partition routed, written
-to GDS and through its full sign-off run, which fails only on one hold path of 4.8 ps
-(listed in `signoff/pending`). The top has been placed and given its clock tree with
-all eight partitions; its routing, GDS and sign-off run are open, and it misses setup
-on die-crossing paths (R09).
+designed clock trees and scan chains at both levels, the partition routed, written to
+GDS and through its full sign-off run, which fails only on one hold path of 4.8 ps
+(listed in `signoff/pending`), and the top routed to GDS with all eight partitions
+(R09). The top's sign-off run is open, and it misses setup on die-crossing paths.
 
 ## Targets and results
 
@@ -24,15 +23,15 @@ The figures below come from the runs named in the last column, at the commit tha
 this file. Partition timing comes from its full sign-off run (R08, `make signoff-port`)
 on the routed database of R07: slow corner for setup, fast corner for hold, 5% derates
 and the specification's uncertainty. Top figures are from the clock tree stage of the
-routed top's run (R09), with placement parasitics. Figures that rest on the SRAMs'
+routed top's final report (R09), from the flow's own script. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R08 |
 | Hold, partition, fast corner | >= 0 | -4.8 ps on one input path (`ft_in[512]`), 12,618 of 12,619 endpoints met | R08 |
-| Core clock, top, setup | 1.0 GHz | -121 ps after repair at the tree (read-data OR bus and event counters across the die) | R09 |
-| Hold, top, fast corner | >= 0 | -64.7 ps at `u_port0/ft_in[512]`, TNS -1,120 ps after repair at the tree | R09 |
+| Core clock, top, setup | 1.0 GHz | -88.3 ps, TNS -36.9 ns, routed, flow's report (read-data OR bus, event counters and `pipe_clk_en` across the die) | R09 |
+| Hold, top, fast corner | >= 0 | -11.6 ps, TNS -40.3 ps, routed, flow's report | R09 |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
@@ -71,8 +70,8 @@ Closed:
   timing and skew at partition-to-partition paths, each shown failing on a bad input.
 
 Open (each miss of a sign-off run is listed in `signoff/pending`):
-- The top: routing, fill and GDS were running at this commit, so the top has no full
-  sign-off run, no static IR drop with the bump model and no flat timing yet.
+- The top: routed, filled and written to GDS (R09), but its full sign-off run, static IR
+  drop with the bump model and flat timing were not run at this commit.
 - Top setup: the read-data OR bus and the event counters cross the die in one cycle.
   The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
   registering it at the partition pin is the next RTL change, and the RTL is not frozen.
@@ -105,6 +104,7 @@ KLayout and Python 3.
 | `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels` | One project check; each has a `-case` target that must fail |
 | `make scan-shift`, `make scan-shift-top` | Shift through every chain of the partition, or of the top with all eight partitions |
 | `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at both corners, with skew at partition-to-partition paths |
+| `make power`, `make power-case` | Idle-to-full standard-cell power from the workload's two phases, replayed on the netlists of both levels at the typical corner (about 30 minutes, outside the test command) |
 
 `build/` holds every result and is never committed.
 
