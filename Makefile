@@ -106,6 +106,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/kenton_hre/base
 include scripts/targets.mk
 include scripts/flat.mk
 include scripts/scan_top.mk
+include scripts/power.mk
 
 # ----------------------------------------------------------------------
 # Both levels
@@ -151,6 +152,7 @@ final-checks:
 	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	    SCAN_PORT_DB=$(PORT_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory power || status=1; \
 	exit $$status
 
 # Testbench, coverage and mutants at each level

@@ -47,7 +47,8 @@ typical-only views are estimates.
 | Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | `make function` |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted with the routed partition netlist in the placed top | `make scan-shift`, `make scan-shift-top` |
-| Idle-to-full power ratio, static IR drop of the top, flat timing | | not measured in this pass | |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.79% (11.7 of 308.0 mW): routed partitions with extracted wires, top after its clock tree with estimated wires | `make power` |
+| Static IR drop of the top, flat timing | | not measured in this pass | |
 
 ## Status
 
@@ -67,7 +68,8 @@ Closed:
   (`make port-views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), and its
   full sign-off run (R08).
 - Project checks for SLVT share, utilization, channels, latency on every port, flat
-  timing and skew at partition-to-partition paths, each shown failing on a bad input.
+  timing and skew at partition-to-partition paths, and the idle-to-full power ratio,
+  each shown failing on a bad input.
 
 Open (each miss of a sign-off run is listed in `signoff/pending`):
 - The top: routed, filled and written to GDS (R09), but its full sign-off run, static IR
@@ -78,7 +80,6 @@ Open (each miss of a sign-off run is listed in `signoff/pending`):
 - Partition hold: one input path, 4.8 ps, to be mended by a delay cell in an ECO on the
   routed database. No ECO stage has landed: a first trial placed six delay cells, but
   its incremental detailed routing re-routed the whole block and was stopped.
-- Idle-to-full power ratio: the project script is not finished.
 - Surviving mutants: partition 14, 18, 96, 98, 101, 108 (108 is the reset term of the
   registered `tbl_err`); top 18, 27, 97.
 
