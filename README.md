@@ -15,7 +15,8 @@ The design is **not signed off**. This commit holds most of the first full pass:
 designed clock trees and scan chains at both levels, the partition routed, written to
 GDS and through its full sign-off run, which fails only on one hold path of 4.8 ps
 (listed in `signoff/pending`), and the top routed to GDS with all eight partitions
-(R09). The top's sign-off run is open, and it misses setup on die-crossing paths.
+(R09). The top's sign-off run (R10) passes routing, power and the static IR drop with the
+bump model, and fails timing on die-crossing paths and at the partition inputs.
 
 ## Targets and results
 
@@ -48,7 +49,9 @@ typical-only views are estimates.
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted with the routed partition netlist in the placed top | `make scan-shift`, `make scan-shift-top` |
 | Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.79% (11.7 of 308.0 mW): routed partitions with extracted wires, top after its clock tree with estimated wires | `make power` |
-| Static IR drop of the top, flat timing | | not measured in this pass | |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.33% VDD, 1.50% VSS | R10 |
+| Sign-off run, top (without DRC, bench and gatesim) | SIGNOFF PASS | routing, power, IR, grid, equiv passed; slack, electrical, crossings, macros failed, each pending | R10 |
+| Flat timing across both levels | every mode, slow and fast | not run in this pass | |
 
 ## Status
 
@@ -72,8 +75,10 @@ Closed:
   each shown failing on a bad input.
 
 Open (each miss of a sign-off run is listed in `signoff/pending`):
-- The top: routed, filled and written to GDS (R09), but its full sign-off run, static IR
-  drop with the bump model and flat timing were not run at this commit.
+- The top: routed, filled and written to GDS (R09). Its sign-off run without DRC, bench
+  and gatesim (R10) fails slack (setup -440 ps, hold -178 ps), slew on long top nets,
+  the partition LEF comparison and the constant route bit's crossing; each is pending.
+  Flat timing was not run, and the top's DRC not judged.
 - Top setup: the read-data OR bus and the event counters cross the die in one cycle.
   The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
   registering it at the partition pin is the next RTL change, and the RTL is not frozen.
