@@ -291,6 +291,21 @@ foreach {level design file} $spefs {
     }
 }
 
+proc driver_has_loads {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set net [get_nets -quiet $name]
+    }
+    if {![llength $net]} {
+        return 0
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+    return [expr {[llength $loads] + [llength $ports] > 0}]
+}
+
 # Every driver is annotated in full. A development run checks only the
 # levels that were given a SPEF.
 if {[llength $spefs]} {
@@ -305,13 +320,20 @@ if {[llength $spefs]} {
         lappend counts $count
     }
     set checked_levels [lmap {level design file} $spefs {set level}]
+    # A driver with no load has no wire in the SPEF: the tree builder's
+    # dummy loads and inputs that nothing reads
     set unannotated {}
+    set loadless 0
     foreach line [split $annotation \n] {
         if {![regexp {^ (\S+)$} $line -> pin]} continue
-        if {[level_of $pin] in $checked_levels} {
-            lappend unannotated $pin
+        if {[level_of $pin] ni $checked_levels} continue
+        if {![driver_has_loads $pin]} {
+            incr loadless
+            continue
         }
+        lappend unannotated $pin
     }
+    puts "Drivers without loads, not counted: $loadless"
     puts "Unannotated drivers [lindex $counts 0], partially unannotated [lindex $counts 1]"
     if {[llength $unannotated]} {
         foreach pin [lrange $unannotated 0 9] {
