@@ -50,7 +50,7 @@ typical-only views are estimates.
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted with the routed partition netlist in the placed top | `make scan-shift`, `make scan-shift-top` |
 | Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.79% (11.7 of 308.0 mW): routed partitions with extracted wires, top after its clock tree with estimated wires | `make power` |
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.33% VDD, 1.50% VSS | R10 |
-| Sign-off run, top (without DRC, bench and gatesim) | SIGNOFF PASS | routing, power, IR, grid, equiv passed; slack, electrical, crossings, macros failed, each pending | R10 |
+| Sign-off run, top (without DRC, bench and gatesim) | SIGNOFF PASS | routing, power, IR, grid, equiv passed; slack, electrical, crossings, macros and LVS (24 shorts) failed, each pending | R10 |
 | Flat timing across both levels | every mode, slow and fast | not run in this pass | |
 
 ## Status
@@ -77,7 +77,8 @@ Closed:
 Open (each miss of a sign-off run is listed in `signoff/pending`):
 - The top: routed, filled and written to GDS (R09). Its sign-off run without DRC, bench
   and gatesim (R10) fails slack (setup -440 ps, hold -178 ps), slew on long top nets,
-  the partition LEF comparison and the constant route bit's crossing; each is pending.
+  the partition LEF comparison, the constant route bit's crossing and LVS (24 shorts in
+  the merged GDS, not yet read); each is pending.
   Flat timing was not run, and the top's DRC not judged.
 - Top setup: the read-data OR bus and the event counters cross the die in one cycle.
   The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
