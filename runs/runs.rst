@@ -20,6 +20,7 @@ R07    hre_port, registered rdata    routing       +7.8      0            -0.1 (
 R08    hre_port, registered rdata    sign-off      see (3)   --           -4.8      --        0      17,748 die
 R09    kenton_hre, eight partitions  routing       -88.3     -36,895      -11.6     0         0      168,140 die
 R10    kenton_hre, eight partitions  sign-off      -440      -24,520      -178      --        --     168,140 die
+R11    both levels, flat             flat timing   -496.0    -45,722      -185.2    --        --     --
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.

@@ -51,7 +51,7 @@ typical-only views are estimates.
 | Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.79% (11.7 of 308.0 mW): routed partitions with extracted wires, top after its clock tree with estimated wires | `make power` |
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.33% VDD, 1.50% VSS | R10 |
 | Sign-off run, top (without DRC, bench and gatesim) | SIGNOFF PASS | routing, power, IR, grid, equiv passed; slack, electrical, crossings, macros and LVS (24 shorts) failed, each pending | R10 |
-| Flat timing across both levels | every mode, slow and fast | not run in this pass | |
+| Flat timing across both levels, mode func | met | setup -496.0 ps (slow), hold -185.2 ps (fast), partition-to-partition skew -88 to -232 ps | R11 |
 
 ## Status
 
@@ -79,7 +79,9 @@ Open (each miss of a sign-off run is listed in `signoff/pending`):
   and gatesim (R10) fails slack (setup -440 ps, hold -178 ps), slew on long top nets,
   the partition LEF comparison, the constant route bit's crossing and LVS (24 shorts in
   the merged GDS, not yet read); each is pending.
-  Flat timing was not run, and the top's DRC not judged.
+  The top's DRC was not judged. Flat timing of both levels (R11) shows why: the eight
+  partition clock pins are not balanced against each other, so the south partitions
+  are clocked up to 230 ps before the north ones that feed them.
 - Top setup: the read-data OR bus and the event counters cross the die in one cycle.
   The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
   registering it at the partition pin is the next RTL change, and the RTL is not frozen.
