@@ -23,9 +23,10 @@ bump model, and fails timing on die-crossing paths and at the partition inputs.
 The figures below come from the runs named in the last column, at the commit that lands
 this file. Partition timing comes from its full sign-off run (R08, `make signoff-port`)
 on the routed database of R07: slow corner for setup, fast corner for hold, 5% derates
-and the specification's uncertainty. Top figures are from the clock tree stage of the
-routed top's final report (R09), from the flow's own script. Figures that rest on the SRAMs'
-typical-only views are estimates.
+and the specification's uncertainty. Top figures marked R09 come from the flow's own
+final report of the routed top, and those marked R10 and R11 from the top's sign-off
+run and the flat timing run. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
