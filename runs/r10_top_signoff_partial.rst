@@ -39,6 +39,11 @@ macros       FAIL    the partition's LEF was written again after the top's layou
 electrical   FAIL    136 to 197 pins over the slew limit (pending)
 slack        FAIL    setup -440 ps, hold -178 ps (pending)
 lvs          FAIL    24 shorts in the merged GDS, not yet read (pending)
+clocks       PASS
+sdc          PASS
+exceptions   PASS
+constrained  FAIL    the constant route bit has no path (pending)
+levels       FAIL    the partition's whole run ended FAIL (pending)
 ===========  ======  ==================================================================
 
 With the partition's own drop of 0.36% at its limit of 1.0%, the two levels together
@@ -48,7 +53,7 @@ stay below the 3% of the specification on both rails.
 ==================
 
 DRC at the top, gatesim of the top with the partitions, and a whole run with a verdict
-were not done. The checks clocks, sdc, constrained, exceptions and levels were still
-running when this record was written. The LVS shorts were not read; the top's layout
+were not done. The run took 45 minutes beside other runs and ended SIGNOFF FAIL with
+12 checks passed. The LVS shorts were not read; the top's layout
 used the partition LEF of the clock-tree stage, whose obstructions differ from the
 final LEF, so wires of the top crossing a partition's own wiring are the first suspect.
