@@ -120,6 +120,8 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_outline.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_fence.tcl
+# Width of each idle detector's placement region at its receive valid pin
+export TOP_IDLE_REGION_UM    = 30
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
 
@@ -150,22 +152,30 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
 # Clock tree
 # ----------------------------------------------------------------------
 
-# Each clock pin feeds one buffer or gate for each branch and the tree
-# builder grows one tree below each. The branches are then balanced so that
-# the top's registers meet the partitions' internal registers, and timing
-# repair waits for the constraints to be read again on the built tree.
+# Each clock pin feeds one buffer or gate for each branch. The tree builder
+# grows one tree below the registers' branch and below the clock gate; the
+# partitions' branch is a designed tree along the row channel with a
+# repeater at most every TOP_CLOCK_REPEATER_UM (R10: the builder's tree put
+# the eight partition pins 374 to 669 ps from the clock pin). The pins are
+# trimmed to each other and the branches balanced so that the top's
+# registers meet the partitions' internal registers, and timing repair
+# waits for the constraints to be read again on the built tree.
+export TOP_CLOCK_REPEATER_UM  = 70
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_clock_root.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_clock_balance.tcl
+# Longest signal wire left by the repair after the tree
+export TOP_SIGNAL_REPEATER_UM = 100
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
-# The top's remaining setup misses are die-crossing paths that sizing cannot
-# mend, and repair after global routing spent its time on them without
-# moving the worst slack, so routing goes on from the tree's repair
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing sees the layers that the long strip nets
+# took, and the router weighs their resistance (R10: 390 ps in one strip
+# wire, slew up to 0.87 ns, with repair there switched off)
+export SKIP_INCREMENTAL_REPAIR = 0
+export ENABLE_RESISTANCE_AWARE = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------

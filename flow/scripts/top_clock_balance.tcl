@@ -37,18 +37,24 @@ puts [format "top_clock_balance: partition latency %.1f to %.1f ps, mean taken a
 # ----------------------------------------------------------------------
 
 set names {clk_registers clk_partitions axi_clk_registers}
-foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst]} {
-        lappend names [[[$inst findITerm GCLK] getNet] getName]
+foreach net [$block getNets] {
+    if {[regexp {^(axi_)?clk_gate_[0-9]+$} [$net getName]]} {
+        lappend names [$net getName]
     }
 }
 
-# The partitions' branch spans the die. Its long wires are cut into 60 um
-# pieces, so that its delay is mostly in cells, which track the registers'
-# delay buffers across corners, where wire delay does not.
+# The partitions' branch is a designed tree (top_clock_root.tcl). Its eight
+# pins are trimmed to the latest first, by small delay buffers at each
+# pin's own buffer, and the branches are then balanced as wholes.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_clock_nets -max_wire_length 60
+set pin_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend pin_nets [[[$inst findITerm clk] getNet] getName]
+    }
+}
+balance_branches $pin_nets {} BUFx2_ASAP7_75t_L 4.0
 estimate_parasitics -placement
 balance_branches $names [dict create clk_partitions $partition_latency] BUFx4_ASAP7_75t_L 10.0
 
@@ -70,6 +76,12 @@ report_worst_slack -min
 # default share of the netlist, and the delay cells, which the platform bars
 # with the other small cells, save most of them
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Long top nets run in the strips and the row channel on whatever layer is
+# free there, down to M2, so no wire is left longer than the repeater step
+# (R10: 390 ps in one unbuffered strip wire)
+repair_design -max_wire_length $::env(TOP_SIGNAL_REPEATER_UM) -verbose
+estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

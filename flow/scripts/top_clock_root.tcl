@@ -6,7 +6,9 @@
 # Each clock pin feeds one cell for each branch, placed at the pin: a
 # buffer for the partitions' clock pins, a buffer for the top's own
 # registers, and the top's clock gate. The tree builder grows one tree
-# below each branch, and the branches are balanced after it.
+# below the registers' branch and the gate. The partitions' branch is built
+# here, as a tree of equal halves along the row channel (see below), and
+# the branches are balanced after the tree.
 
 source [file join [file dirname [info script]] clock_branches.tcl]
 
@@ -34,8 +36,12 @@ foreach port {clk axi_clk} {
     foreach iterm $loads {
         set inst [$iterm getInst]
         if {[is_clock_gate $inst]} {
+            # The gate's branch is delayed ahead of the gate, so that its
+            # enable is captured late, as the registers that launch it are
             $inst swapMaster $gate_master
-            lappend cluster $inst
+            set gate_buffer [new_branch ${port}_gate_[dict get $counts gates] $clock_net $buffer_master]
+            move_load $iterm [[$gate_buffer findITerm Y] getNet]
+            lappend cluster $gate_buffer $inst
             lappend branch_nets [[$inst findITerm GCLK] getNet]
             dict incr counts gates
         } elseif {[[$inst getMaster] isBlock]} {
@@ -43,7 +49,6 @@ foreach port {clk axi_clk} {
                 set partition_buffer [new_branch ${port}_partitions $clock_net $buffer_master]
                 set partition_net    [[$partition_buffer findITerm Y] getNet]
                 lappend cluster $partition_buffer
-                lappend branch_nets $partition_net
             }
             move_load $iterm $partition_net
             dict incr counts partitions
@@ -67,6 +72,110 @@ foreach port {clk axi_clk} {
     }
     lappend cluster_cells {*}$cluster
 }
+
+# ----------------------------------------------------------------------
+# The partitions' tree
+# ----------------------------------------------------------------------
+
+# The eight partition clock pins sit at the middle of each partition's
+# north edge: the north row's in the north strip, the south row's at the
+# row channel. The router does not take a wire across a partition on M7,
+# and a north pin wire left to it went round its partition through the
+# nearest column channel (R12). The tree therefore runs along the row
+# channel, where the clock pin enters, and climbs to the north strip only in
+# the column channels: a trunk from the east pin to the root between the
+# middle columns, one half to the channel between each column pair, and in
+# that channel one buffer for the pair's south pins and one that drives the
+# climb to a buffer in the north strip for its north pins. The pins are
+# trimmed to each other after the tree (top_clock_balance.tcl).
+
+proc tree_buffer {name driver_net x y master} {
+    set inst [new_branch $name $driver_net $master]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend ::top_tree_cells $inst
+    return [[$inst findITerm Y] getNet]
+}
+
+# Repeaters from x0 to x1 along y, at most step apart, the last at x1
+proc tree_chain {name driver_net x0 x1 y step master} {
+    set count [expr {max(1, int(ceil(abs($x1 - $x0) / $step)))}]
+    set net $driver_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+        set net [tree_buffer ${name}_$index $net $x $y $master]
+    }
+    return $net
+}
+
+set ::top_tree_cells {}
+set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+set step $::env(TOP_CLOCK_REPEATER_UM)
+
+# Pin x, rounded to the micron to pair the mirrored south pin with its
+# north one, and the rows' edges
+set columns [dict create]
+set bottoms {}
+set north_edge 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm clk] getBBox]
+        dict lappend columns [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}] [$inst findITerm clk]
+        lappend bottoms [[$inst getBBox] yMin]
+        set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
+    }
+}
+set bottoms [lsort -integer -unique $bottoms]
+if {[llength $bottoms] != 2 || [dict size $columns] != 4} {
+    error "top_clock_root: partitions are not in two rows of four columns"
+}
+set south_top 0
+set column_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [lindex $bottoms 0]} {
+        set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+        lappend column_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+    }
+}
+set row_um    [expr {$row_height / double($dbu)}]
+set channel_y [expr {floor(($south_top + [lindex $bottoms 1]) / 2.0 / $dbu / $row_um) * $row_um}]
+set strip_y   [expr {floor(($north_edge + [$core yMax]) / 2.0 / $dbu / $row_um) * $row_um}]
+
+# Column channel centres, west to east
+set column_edges [lsort -integer $column_edges]
+set channels {}
+foreach index {1 3 5} {
+    lappend channels [expr {([lindex $column_edges $index] + [lindex $column_edges [expr {$index + 1}]]) / 2.0 / $dbu}]
+}
+lassign $channels channel01 channel12 channel23
+lassign [lsort -integer [dict keys $columns]] x0 x1 x2 x3
+
+set partition_net [$block findNet clk_partitions]
+set trunk_x [expr {[lindex [[$block findInst clk_partitions_buffer] getLocation] 0] / double($dbu)}]
+set root_net [tree_chain clk_tree_trunk $partition_net $trunk_x $channel12 $channel_y $step $buffer_master]
+foreach {side half_x half_columns} [list west $channel01 [list $x0 $x1] east $channel23 [list $x2 $x3]] {
+    set net [tree_buffer clk_tree_${side} $root_net $channel12 $channel_y $buffer_master]
+    set half_net [tree_chain clk_tree_${side} $net $channel12 $half_x $channel_y $step $buffer_master]
+
+    set south_net [tree_buffer clk_tree_${side}_south $half_net $half_x $channel_y $buffer_master]
+    set climb_net [tree_buffer clk_tree_${side}_north $half_net $half_x $channel_y $buffer_master]
+    set north_net [tree_buffer clk_tree_${side}_strip $climb_net $half_x $strip_y $buffer_master]
+
+    foreach column_x $half_columns {
+        foreach iterm [dict get $columns $column_x] {
+            set name [[$iterm getInst] getName]
+            if {[[[$iterm getInst] getBBox] yMin] == [lindex $bottoms 0]} {
+                tree_buffer clk_${name} $south_net $column_x $channel_y $buffer_master
+            } else {
+                tree_buffer clk_${name} $north_net $column_x $strip_y $buffer_master
+            }
+            move_load $iterm [$block findNet clk_${name}]
+        }
+    }
+}
+puts "top_clock_root: partitions' tree of [llength $::top_tree_cells] buffers, row channel at [format %.3f $channel_y] um, north strip at [format %.3f $strip_y] um"
+lappend cluster_cells {*}$::top_tree_cells
 
 detailed_placement
 foreach inst $cluster_cells {
