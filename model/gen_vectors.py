@@ -43,6 +43,10 @@ OTHER_EDGE   = tuple(port for port in range(PORTS) if port not in EDGE_PORTS)
 # Two-header load and its length in flits; port 6 carries the longest table wait.
 LOADED_FLITS = {1: 250, 6: 1000, 7: 500}
 
+# Edge port of the two-header load whose headers all miss, and its length in flits
+MISS_PORT    = 0
+MISS_FLITS   = 150
+
 
 # ----------------------------------------------------------------------
 # Traffic of one port
@@ -189,20 +193,36 @@ def workload_set():
     return configs, streams
 
 
+def two_headers(traffic, rng, count):
+    """Flits with two request headers in every beat."""
+    flits = []
+    for _ in range(count):
+        slots = []
+        for beat in range(4):
+            positions = 3 if beat == 3 else 4
+            slots += [4 * beat + position for position in rng.sample(range(positions), 2)]
+        flits.append(traffic.flit(slots))
+    return flits
+
+
 def twohdr_set():
     rng = random.Random(2)
     configs, streams = idle_configs(), {}
     for port, count in LOADED_FLITS.items():
         traffic = Traffic(rng, True, identifiers=32, dpids=48)
-        flits = []
-        for _ in range(count):
-            slots = []
-            for beat in range(4):
-                positions = 3 if beat == 3 else 4
-                slots += [4 * beat + position for position in rng.sample(range(positions), 2)]
-            flits.append(traffic.flit(slots))
-        streams[port] = flits
+        streams[port] = two_headers(traffic, rng, count)
         configs[port] = traffic.config
+
+    # The miss port's entries are invalid and hold DPIDs of the low routing
+    # SRAM, which is then busy only when a miss reads it in error.
+    rng = random.Random(8)
+    traffic = Traffic(rng, True, translation=False, dpids=6)
+    for kind in (0, 1):
+        for identifier in rng.sample(range(128), 8):
+            traffic.translate(kind << 7 | identifier, rng.getrandbits(11), rng.getrandbits(12),
+                              valid=False)
+    streams[MISS_PORT] = two_headers(traffic, rng, MISS_FLITS)
+    configs[MISS_PORT] = traffic.config
     return configs, streams
 
 

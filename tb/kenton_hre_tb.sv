@@ -30,6 +30,9 @@ module kenton_hre_tb;
   localparam int LOADED [3]   = '{1, 6, 7};   // ports under two-header load in twohdr
   localparam int LONG_PORT    = 6;            // the port whose load outlasts LONG_LIMIT
   localparam int LONG_LIMIT   = 2100;         // ACCESS_LIMIT above 2048 waiting cycles
+  localparam int MISS_PORT    = 0;            // twohdr port whose headers all miss
+  localparam int MISS_LIMIT   = 45;           // odd, where the bench's other limits are even
+  localparam int MISS_DPID    = 12'h2c4;      // in the routing SRAM that its entries point to
 
   // ==========================================================================
   // Clocks and resets
@@ -1178,6 +1181,35 @@ module kenton_hre_tb;
       fail($sformatf("two-header load on port %0d ended before its table checks", p));
   endtask
 
+  // Every header of the miss port reads a translation SRAM and no routing
+  // SRAM, so a routing access never waits while a translation access times out.
+  task automatic miss_port_checks();
+    logic [15:0] address = route_addr(MISS_PORT, MISS_DPID);
+    logic [31:0] word    = 32'h5ac3_9e17;
+    int          row;
+    logic [31:0] value;
+
+    wait_port_flits(MISS_PORT, 4);
+    reg_write(ADDR_STATUS, 32'd1);
+
+    // routing access with no waiting allowed
+    reg_write(ADDR_ACCESS_LIMIT, 32'd0);
+    reg_write(address, word);
+    reg_expect(address, word, $sformatf("port %0d routing word under misses", MISS_PORT));
+    reg_expect(ADDR_STATUS, 32'd0, $sformatf("STATUS after routing accesses under misses on port %0d", MISS_PORT));
+
+    // translation timeouts
+    known_row(MISS_PORT, row, value);
+    expect_timeout(1'b0, MISS_PORT, row, '0, 0);
+    reg_write(ADDR_ACCESS_LIMIT, MISS_LIMIT);
+    expect_timeout(1'b1, MISS_PORT, row, value ^ 32'hfe00_0000, MISS_LIMIT);
+    expect_timeout(1'b0, MISS_PORT, row, '0, MISS_LIMIT);
+    reg_expect(ADDR_STATUS, 32'd1, $sformatf("STATUS after translation timeouts on port %0d", MISS_PORT));
+    reg_write(ADDR_STATUS, 32'd1);
+    $display("table: miss port %0d checks done at cycle %0d, flit %0d of %0d",
+             MISS_PORT, cyc, rx_index[MISS_PORT], rx_flit[MISS_PORT].size());
+  endtask
+
   // ==========================================================================
   // Traffic phases
   // ==========================================================================
@@ -1385,6 +1417,11 @@ module kenton_hre_tb;
     known_row(1, row, value);
     repeat (20) @(negedge clk);
     start_traffic('1);
+
+    // misses only, then back to the common limit
+    miss_port_checks();
+    reg_write(ADDR_ACCESS_LIMIT, 32'd48);
+
     wait_port_flits(1, 4);
     axi_transfer(1'b1, trans_addr(1, row), value ^ 32'hfe00_0000, 4'hf, 1'b0,
                  data, resp, accepted, responded, aborted);
@@ -1421,6 +1458,9 @@ module kenton_hre_tb;
 
     wait_traffic_done();
     reg_expect(trans_addr(1, row), value, "translation row after a timed-out write");
+    known_row(MISS_PORT, other_row, other_value);
+    reg_expect(trans_addr(MISS_PORT, other_row), other_value,
+               $sformatf("port %0d translation row after timed-out accesses", MISS_PORT));
     for (int i = 0; i < $size(LOADED); i++) begin
       known_row(LOADED[i], other_row, other_value);
       reg_expect(trans_addr(LOADED[i], other_row), other_value,
@@ -1525,11 +1565,12 @@ module kenton_hre_tb;
     int          accepts;
     int          r_accepted, r_responded;
     bit          r_aborted;
+    int          limit = 300;
 
     load_set("twohdr");
     program_tables();
     enable_ports();
-    reg_write(ADDR_ACCESS_LIMIT, 32'd300);
+    reg_write(ADDR_ACCESS_LIMIT, limit);
     known_row(1, row1, value1);
     known_row(2, row2, value2);
     value2 = value2 ^ 32'h2a00_0000;
@@ -1562,9 +1603,18 @@ module kenton_hre_tb;
     if (rresp !== OKAY || data !== value2)
       fail($sformatf("first read after AXI reset: %08h response %0d, expected %08h OKAY", data, rresp, value2));
 
+    // The old write keeps the limit that it started with, although the AXI
+    // reset sets ACCESS_LIMIT back to 0x0400. Under the load it times out and
+    // writes nothing, and the first read waits for exactly that.
+    if (rx_done(1))
+      fail("two-header load on port 1 ended before the first read after AXI reset");
+    if (r_accepted - bg_accepted < limit || r_accepted - bg_accepted > limit + 150)
+      fail($sformatf("first read after AXI reset accepted %0d cycles after the old write, expected %0d to %0d",
+                     r_accepted - bg_accepted, limit, limit + 150));
     reg_read(trans_addr(1, row1), data);
-    if (data !== value1 && data !== (value1 ^ 32'hfe00_0000))
-      fail($sformatf("translation row after AXI reset: %08h, neither old nor new", data));
+    if (data !== value1)
+      fail($sformatf("translation row after AXI reset: %08h, expected %08h, since the old write timed out",
+                     data, value1));
     reg_expect(ADDR_ACCESS_LIMIT, 32'h0400, "ACCESS_LIMIT after AXI reset");
     wait_traffic_done();
     check_counters();
