@@ -146,7 +146,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export SCAN_MAX_LENGTH        = 1520
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
+# The fences only steer global placement. Legalizing inside them failed
+# once the idle detectors' regions took part of the north strip (R13).
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_release.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
