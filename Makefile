@@ -70,14 +70,45 @@ port-final: port-route
 	$(call port_script,cell_count,6_8_cell_count,COUNT_STAGE=6_final)
 	$(call port_image,6_final)
 
+# ----------------------------------------------------------------------
+# Hold ECO of hre_port
+# ----------------------------------------------------------------------
+
+# Delay cells on the routed partition, in a variant of its own, for every
+# endpoint under the margin (ps of hold slack at the fast corner). The stage
+# times the routed database with sign-off's own parasitics, which a
+# parasitics-only sign-off run of the routed variant writes first.
+PORT_ECO_VARIANT     = $(PORT_VARIANT)_eco
+PORT_ECO_RESULTS     = $(PORT_WORK)/results/asap7/hre_port/$(PORT_ECO_VARIANT)
+PORT_ECO_SIGNOFF     = $(CURDIR)/build/signoff/hre_port_route
+PORT_ECO_PARASITICS  = $(PORT_ECO_SIGNOFF)/parasitics
+PORT_ECO_HOLD_MARGIN = 4
+
+PORT_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+                DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
+                WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_ECO_VARIANT) \
+                HEADER_LANES=$(HEADER_LANES) RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) \
+                DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+.PHONY: port-eco
+port-eco: port-final
+	signoff run signoff/hre_port.toml --only parasitics -D variant=$(PORT_VARIANT) --out $(PORT_ECO_SIGNOFF)
+	mkdir -p $(PORT_ECO_RESULTS)
+	cp $(PORT_RESULTS)/1_2_yosys.v $(PORT_RESULTS)/1_2_yosys.sdc $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/
+	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
+	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco \
+	    ECO_SOURCE_RESULTS=$(PORT_RESULTS) ECO_PARASITICS=$(PORT_ECO_PARASITICS) \
+	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)
+	$(PORT_ECO_FLOW) do-6_report do-gds
+
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 PORT_VIEWS = $(CURDIR)/build/views/hre_port
 
-port-views: port-final
-	$(MAKE) --no-print-directory port-abstract ABSTRACT_STAGE=6_final
+port-views: port-eco
+	$(MAKE) --no-print-directory port-abstract ABSTRACT_STAGE=6_final ABSTRACT_SOURCE=$(PORT_ECO_RESULTS)
 	rm -rf $(PORT_VIEWS)
 	mkdir -p $(PORT_VIEWS)
-	cp $(PORT_RESULTS)/6_final.{gds,v,sdc,spef} $(PORT_VIEWS)/
+	cp $(PORT_ECO_RESULTS)/6_final.{gds,v,sdc,spef} $(PORT_VIEWS)/
 	cp $(ABSTRACT_RESULTS)/hre_port.lef $(ABSTRACT_RESULTS)/hre_port_{slow,typical,fast}.lib $(PORT_VIEWS)/
 
 port-check:
@@ -148,10 +179,10 @@ signoff: layout
 final-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k flat || status=1; \
-	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb \
 	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb \
-	    SCAN_PORT_DB=$(PORT_RESULTS)/6_final.odb || status=1; \
+	    SCAN_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
 	exit $$status
 

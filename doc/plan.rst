@@ -444,36 +444,32 @@ captured at the pin, so the insertion delay is kept near 340 ps at the slow corn
 
 The top follows the same rule with a buffer for the partitions' clock pins, a buffer for
 its own registers and its clock gate at each clock pin. The tree builder grows the trees
-below the registers' buffer and the gate, and the gate's branch is delayed ahead of the
-gate, so that the gate captures its enable as late as the registers that launch it. The
-partitions' branch is a designed tree, because the builder's tree put the eight
-partition clock pins 374 to 669 ps from the clock pin (R10). Each partition's clock pin
-lies at the middle of its north edge, so each column's two pins share one x, the north
-row's in the north strip and the south row's at the row channel. The router takes no top
-wire across a partition (R12), so the tree runs along the row channel, where the clock pin enters, and climbs
-to the north strip only in the column channels between columns 0 and 1 and between
-columns 2 and 3, as given in the following table. Every cell is a
-``BUFx12_ASAP7_75t_L``, and no wire is longer than 70 um except the two climbs of
-145 um.
+below the registers' buffer and the gate. The partitions' branch is a designed tree,
+because the builder's tree put the eight partition clock pins 374 to 669 ps from the
+clock pin (R10). Each partition's clock pin lies at the middle of its north edge, so each
+column's two pins share one x, the north row's in the north strip and the south row's at
+the row channel. The tree runs along the row channel, where the clock pin enters, as
+given in the following table. Every cell is a ``BUFx12_ASAP7_75t_L``, and no wire is
+longer than 70 um except the north pins' wires.
 
 ===========  ===========================  ============================================
 Level        Cells                        Placement
 ===========  ===========================  ============================================
-trunk        4 repeaters                  from the clock pin to the root, in the row
-                                          channel between columns 1 and 2
-half         1 buffer and 2 repeaters     from the root to the channel between
-                                          columns 0 and 1, and between 2 and 3
-south        1 buffer                     in that channel, for the pair's south pins
-north        2 buffers                    in that channel, one in the row channel and
-                                          one in the north strip, for the north pins
-pin          1 buffer for each pin        at the pin's column
+trunk        4 repeaters                  from the clock pin to the root, midway
+                                          between columns 1 and 2
+half         1 buffer and 2 repeaters     from the root to the midpoint of columns
+                                          0 and 1, and of columns 2 and 3
+column       1 buffer and 1 repeater      from the half's end to the column
+pin          1 buffer for each pin        at the column, in the row channel
 ===========  ===========================  ============================================
 
-The north pins are one buffer and one climb later than the south pins. The eight pins
-are trimmed to the latest by ``BUFx2`` delay buffers at their own buffers, and the
-top's registers and gate are balanced against the pins plus the partition's internal
-latency, which the top reads as the midpoint of the clock tree paths in the partition's
-slow view.
+Every pin thus sees the same cells and wire lengths up to its own buffer. The north
+pin's buffer drives a wire to the far edge of its partition, which the router takes
+round the partition through the nearest column channel (about 275 um in R12). The eight
+pins are then trimmed to the latest by ``BUFx2`` delay buffers at their own buffers,
+and the top's registers and gate are balanced against the pins plus the partition's
+internal latency, which the top reads as the midpoint of the clock tree paths in the
+partition's slow view.
 
 9 Modes and scan
 ================

@@ -6,10 +6,15 @@
 include = "signoff/hre_port.limits.toml"
 design  = "designs/hre_port.json"
 
+# The routed partition after its hold ECO; the routed database before it
+# is read with -D variant=lanes2 for the ECO's parasitics
+[vars]
+variant = "lanes2_eco"
+
 [files]
-synth = "build/hre_port/results/asap7/hre_port/lanes2/1_2_yosys.v"
-odb   = "build/hre_port/results/asap7/hre_port/lanes2/6_final.odb"
-gds   = "build/hre_port/results/asap7/hre_port/lanes2/6_final.gds"
+synth = "build/hre_port/results/asap7/hre_port/$variant/1_2_yosys.v"
+odb   = "build/hre_port/results/asap7/hre_port/$variant/6_final.odb"
+gds   = "build/hre_port/results/asap7/hre_port/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros

@@ -28,7 +28,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "hre_port"
 lef  = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port.lef"
-gds  = "build/hre_port/results/asap7/hre_port/lanes2/6_final.gds"
+gds  = "build/hre_port/results/asap7/hre_port/lanes2_eco/6_final.gds"
 lib  = { slow = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_slow.lib", typical = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_typical.lib", fast = "build/hre_port_abstract/results/asap7/hre_port/lanes2/hre_port_fast.lib" }
 
 # ----------------------------------------------------------------------

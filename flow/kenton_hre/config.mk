@@ -29,10 +29,10 @@ export CONSTRAINTS_FILE = $(SDC_FILE)
 # ----------------------------------------------------------------------
 
 # LEF and Liberty come from the partition's abstract, one corner a session,
-# written by the port-abstract target; the GDS from the partition's own run.
+# written by the port-abstract target; the GDS from the partition's hold ECO.
 export HEADER_LANES    ?= 2
 export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/hre_port_abstract/results/asap7/hre_port/lanes$(HEADER_LANES)
-export PARTITION_GDS   ?= $(PROJECT_ROOT)/build/hre_port/results/asap7/hre_port/lanes$(HEADER_LANES)/6_final.gds
+export PARTITION_GDS   ?= $(PROJECT_ROOT)/build/hre_port/results/asap7/hre_port/lanes$(HEADER_LANES)_eco/6_final.gds
 
 # The SRAM views are read too, so that the SDC's SRAM derate names cells
 # that exist at every level.
@@ -120,8 +120,6 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_outline.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_fence.tcl
-# Width of each idle detector's placement region at its receive valid pin
-export TOP_IDLE_REGION_UM    = 30
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
 
@@ -146,9 +144,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export SCAN_MAX_LENGTH        = 1520
-# The fences only steer global placement. Legalizing inside them failed
-# once the idle detectors' regions took part of the north strip (R13).
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_release.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -173,11 +169,10 @@ export TOP_SIGNAL_REPEATER_UM = 100
 # Routing
 # ----------------------------------------------------------------------
 
-# Repair after global routing sees the layers that the long strip nets
-# took, and the router weighs their resistance (R10: 390 ps in one strip
-# wire, slew up to 0.87 ns, with repair there switched off)
-export SKIP_INCREMENTAL_REPAIR = 0
-export ENABLE_RESISTANCE_AWARE = 1
+# The top's remaining setup misses are die-crossing paths that sizing cannot
+# mend, and repair after global routing spent its time on them without
+# moving the worst slack, so routing goes on from the tree's repair
+export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------

@@ -52,8 +52,7 @@ proc branch_tree {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [$iterm getMTerm] ne "NULL"
-                                               && [[$iterm getMTerm] getName] eq "CLK")} {
+            if {[is_clock_buffer $inst]} {
                 # The tree builder's dummy loads drive nothing
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -108,17 +108,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 set idle_registers [top_forward_cone $receive_pins free_cells]
-set idle_cells [dict create]
 dict for {name register} $idle_registers {
     dict set free_cells $name 1
     top_backward_cone $register free_cells
-    if {[regexp {^g_port\\?\[([0-9])\\?\]\.u_idle\.} $name match port]} {
-        set cone [dict create $name 1]
-        top_backward_cone $register cone
-        dict for {cell flag} $cone {
-            dict set idle_cells $cell $port
-        }
-    }
 }
 
 # The fence's sides lie on the site grid, so that no legal cell straddles it
@@ -146,36 +138,3 @@ foreach inst [$block getInsts] {
     incr held
 }
 puts "Held $held top-level cells in the east column, [dict size $free_cells] beside the partitions"
-
-# Idle detectors
-# Each port's detector sits in the north strip at its receive valid pin.
-# Its pipe_clk_en feeds the partition's root clock gate, which captures it
-# at the partition's clock pin, before the partition's own tree, and the
-# detector launches it at the full latency. Left free, the detectors
-# followed their idle-limit bus to the east column (R12), 500 um from the
-# gates.
-set north_edge 0
-foreach inst $partitions {
-    set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
-}
-set half_width [expr {$::env(TOP_IDLE_REGION_UM) / 2.0}]
-set bottom [expr {$north_edge + round($halo * $dbu)}]
-set top    [expr {round($core_top * $dbu)}]
-set grouped 0
-for {set port 0} {$port < 8} {incr port} {
-    set pin_box [[lindex [[$block findBTerm rx${port}_valid] getBPins] 0] getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set left  [expr {$core_left + [top_snap_down [expr {$pin_x - $half_width - $core_left}] $::top_site_width]}]
-    set right [expr {$core_left + [top_snap_up [expr {$pin_x + $half_width - $core_left}] $::top_site_width]}]
-    set region [odb::dbRegion_create $block idle_$port]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($left * $dbu)}] $bottom [expr {round($right * $dbu)}] $top
-    set group [odb::dbGroup_create $region idle_$port]
-    dict for {name cell_port} $idle_cells {
-        if {$cell_port == $port} {
-            $group addInst [$block findInst $name]
-            incr grouped
-        }
-    }
-}
-puts "Held $grouped idle-detector cells at their receive valid pins"

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_release.tcl
-# Removes the placement fences before legalization
+# Removes the east-column fence once cells are placed
 # ----------------------------------------------------------------------
 
 # The fence only steers placement. Clock and repair buffers join no group,

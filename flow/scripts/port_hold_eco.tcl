@@ -1,0 +1,235 @@
+# ----------------------------------------------------------------------
+# port_hold_eco.tcl
+# Hold repair by delay cells on the routed partition
+# ----------------------------------------------------------------------
+
+# Routed partition
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_RESULTS)/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Timing on sign-off's parasitics
+# ----------------------------------------------------------------------
+
+# The parasitics are read before and after the constraints, as sign-off
+# does, because the mean clock arrival that the port budgets count from is
+# taken while the constraints are read. Without a mode the constraints
+# leave the scan enable free, so one pass sees the hold paths of both modes.
+proc read_signoff_parasitics {} {
+  log_cmd read_spef -corner slow $::env(ECO_PARASITICS)/SS.spef
+  log_cmd read_spef -corner fast $::env(ECO_PARASITICS)/FF.spef
+}
+
+# Constraints between two reads
+read_signoff_parasitics
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_FILE)
+set_propagated_clock [all_clocks]
+read_signoff_parasitics
+
+report_worst_slack -min
+report_worst_slack -max
+
+# ----------------------------------------------------------------------
+# Hold endpoints
+# ----------------------------------------------------------------------
+
+# Endpoints below the margin
+set margin $::env(ECO_HOLD_MARGIN)
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    error "port_hold_eco: [get_full_name $pin] is a port, and this stage mends register pins only"
+  }
+  lappend endpoints [list $pin [get_property $path slack]]
+}
+puts "port_hold_eco: [llength $endpoints] endpoints below $margin ps of hold slack at the fast corner"
+if {[llength $endpoints] == 0 || [llength $endpoints] > 50} {
+  error "port_hold_eco: [llength $endpoints] endpoints is not a count that this stage mends"
+}
+
+# ----------------------------------------------------------------------
+# Delay cells
+# ----------------------------------------------------------------------
+
+# Delay cells barred by the platform
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+foreach cell $delay_cells {
+  unset_dont_use [get_lib_cells */$cell]
+}
+
+remove_fillers
+
+# Unchanged cells locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+log_cmd global_route -start_incremental
+
+# One delay cell beside each endpoint
+set delay_insts {}
+set touched_nets {}
+foreach endpoint $endpoints {
+  lassign $endpoint pin slack
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched_nets [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name hold_delay -net_name hold_delay_net]
+  lappend delay_insts [sta::sta_to_db_inst $buffer]
+  lappend touched_nets [$iterm getNet]
+}
+
+# Longer delay where one falls short
+foreach endpoint $endpoints inst $delay_insts {
+  set pin [lindex $endpoint 0]
+  foreach cell [lrange $delay_cells 1 end] {
+    if {[get_property $pin slack_min] >= $margin} {
+      break
+    }
+    replace_cell [$inst getName] $cell
+  }
+}
+
+# Legalization of the new cells
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------
+
+# Split nets without wires
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+log_cmd global_route -end_incremental
+
+# The router's first pass visits every net that it routes or may rip up,
+# and on this block that pass alone runs for half an hour. Each routed net
+# is therefore lent to it as a special net, with its wires copied as fixed
+# shapes and the wires themselves detached, and gets them back afterwards.
+# Their global routing guides are dropped, because the router rejects a
+# guide on a special net and nothing after detailed routing reads them.
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+set held {}
+set start [clock seconds]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via $x $y COREWIRE
+      } else {
+        set dx [expr {[$shape xMax] - [$shape xMin]}]
+        set dy [expr {[$shape yMax] - [$shape yMin]}]
+        if {$dx >= $dy} {
+          set direction $odb::dbSBox_HORIZONTAL
+        } else {
+          set direction $odb::dbSBox_VERTICAL
+        }
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] COREWIRE $direction [expr {min($dx, $dy)}]
+      }
+    }
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  lappend held $net $wire
+}
+puts "port_hold_eco: [expr {[llength $held] / 2}] routed nets held as fixed shapes\
+  in [expr {[clock seconds] - $start}] seconds"
+
+# The router works out access points only for the cells of the nets that
+# it routes. The stored ones are dropped first, because it crashes when it
+# writes a mix of old and new ones back.
+foreach access_point [$block getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
+
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_eco_drc.rpt \
+  -output_maze $::env(OBJECTS_DIR)/6_0_hold_eco_maze.log \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+
+# Held wires back
+foreach {net wire} $held {
+  $net destroySWires
+  $net clearSpecial
+  $wire attach $net
+}
+if {$violations > 0} {
+  error "port_hold_eco: $violations routing violations remain"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_hold_eco_antennas.log
+
+# ----------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database is written ahead of extraction, which splits wire segments
+# at its own nodes and would leave every net's wires encoded anew.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ----------------------------------------------------------------------
+# Timing on the new wires
+# ----------------------------------------------------------------------
+
+# Extraction
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/6_0_hold_eco.spef
+read_spef -corner slow $::env(OBJECTS_DIR)/6_0_hold_eco.spef
+read_spef -corner fast $::env(OBJECTS_DIR)/6_0_hold_eco.spef
+
+# Slack after the change
+report_worst_slack -min
+report_worst_slack -max
+report_checks -path_delay min -corner fast -group_path_count 20 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+
+# Endpoint report
+set report [open $::env(REPORTS_DIR)/6_0_hold_eco.rpt w]
+puts $report [format "%-50s %-20s %-20s %8s %8s" endpoint "delay cell" master before after]
+foreach endpoint $endpoints inst $delay_insts {
+  lassign $endpoint pin slack
+  puts $report [format "%-50s %-20s %-20s %8.2f %8.2f" [get_full_name $pin] [$inst getName] \
+                  [[$inst getMaster] getName] $slack [get_property $pin slack_min]]
+}
+close $report
