@@ -7,12 +7,13 @@ include = "signoff/hre_port.limits.toml"
 design  = "designs/hre_port.json"
 
 # The routed partition after its hold ECO; the routed database before it
-# is read with -D variant=lanes2 for the ECO's parasitics
+# is read with -D variant=lanes2 for the ECO's parasitics. The ECO keeps
+# the synthesized netlist.
 [vars]
 variant = "lanes2_eco"
 
 [files]
-synth = "build/hre_port/results/asap7/hre_port/$variant/1_2_yosys.v"
+synth = "build/hre_port/results/asap7/hre_port/lanes2/1_2_yosys.v"
 odb   = "build/hre_port/results/asap7/hre_port/$variant/6_final.odb"
 gds   = "build/hre_port/results/asap7/hre_port/$variant/6_final.gds"
 
