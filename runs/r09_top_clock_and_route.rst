@@ -11,7 +11,7 @@ written from its clock-tree database of R07's run. The top's flip-flops were swa
 scan cells at the floorplan and stitched after global placement into chains 32 (964),
 33 (965) and 34 (128). Routing continues without repair after global routing.
 
-.. image:: images/kenton_hre_6_final.png
+.. image:: images/kenton_hre_6_final_r09.png
    :width: 700
 
 2 Result

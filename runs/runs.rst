@@ -22,8 +22,10 @@ R09    kenton_hre, eight partitions  routing       -88.3     -36,895      -11.6 
 R10    kenton_hre, eight partitions  sign-off      -440      -24,520      -178      --        --     168,140 die
 R11    both levels, flat             flat timing   -496.0    -45,722      -185.2    --        --     --
 R12    kenton_hre, designed tree     routing       -110.7    -18,006      -22.7 (2) 0         0      168,140 die
+R12    kenton_hre, designed tree     sign-off      -425.4    -19,520      -162.3    --        0      168,140 die
 R13    kenton_hre, channel trial     global route  -208.3    --           +1.9 (4)  554       --     168,140 die
 R14    hre_port, hold ECO            sign-off      +7.8      0            +5.5      --        0      17,748 die
+R15    both levels, flat             flat timing   -416.8    -39,113      -140.0    --        --     --
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.

@@ -9,88 +9,103 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions, run R09](runs/images/kenton_hre_6_final_small.png)
+![Routed top level with all eight partitions, run R12](runs/images/kenton_hre_6_final_small.png)
 
-The design is **not signed off**. This commit holds most of the first full pass:
-designed clock trees and scan chains at both levels, the partition routed, written to
-GDS and through its full sign-off run, which fails only on one hold path of 4.8 ps
-(listed in `signoff/pending`), and the top routed to GDS with all eight partitions
-(R09). The top's sign-off run (R10) passes routing, power and the static IR drop with the
-bump model, and fails timing on die-crossing paths and at the partition inputs.
+The design is **not signed off**. The partition `hre_port` is signed off: its whole
+sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` with 29
+checks passed (R14). The top `kenton_hre` is routed and written to GDS with all eight
+partitions (R12), and its whole sign-off run passes 25 checks, DRC, LVS, IR drop and the partition's
+level among them, with slack, slew, crossings and unconstrained endpoints open in
+`signoff/pending`. It ended `SIGNOFF FAIL` only because `runs/signoff.csv` had no row
+of the top yet. The RTL is not yet frozen.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column, at the commit that lands
-this file. Partition timing comes from its full sign-off run (R08, `make signoff-port`)
-on the routed database of R07: slow corner for setup, fast corner for hold, 5% derates
-and the specification's uncertainty. Top figures marked R09 come from the flow's own
-final report of the routed top, and those marked R10 and R11 from the top's sign-off
-run and the flat timing run. Figures that rest on the SRAMs' typical-only views are
-estimates.
+this file. Partition figures come from its whole sign-off run (`make signoff-port`) on
+the routed database after its hold ECO (R14). Top figures come from the top's whole
+sign-off run on the routed top of R12 (`make signoff-top`), and flat figures from
+`make flat` on both runs' netlists and parasitics (R15). Slow corner for setup, fast
+corner for hold, 5% derates and the specification's uncertainty. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R08 |
-| Hold, partition, fast corner | >= 0 | -4.8 ps on one input path (`ft_in[512]`), 12,618 of 12,619 endpoints met | R08 |
-| Core clock, top, setup | 1.0 GHz | -88.3 ps, TNS -36.9 ns, routed, flow's report (read-data OR bus, event counters and `pipe_clk_en` across the die) | R09 |
-| Hold, top, fast corner | >= 0 | -11.6 ps, TNS -40.3 ps, routed, flow's report | R09 |
+| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R14 |
+| Hold, partition, fast corner | >= 0 | +5.5 ps | R14 |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R14 |
+| Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
+| Core clock, top, setup | 1.0 GHz | -425 ps, 222 endpoints (read-data OR bus and table broadcast across the die) | R12 |
+| Hold, top | >= 0 | -162 ps at the fast corner (4,185 endpoints), -96 ps at the slow corner, on partition inputs from the receive pins | R12 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; open (pending): slack, electrical, crossings, constrained; failed: record, since `runs/signoff.csv` had no row of the top | R12 |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.50% (10.5 mV), fed at 360 bump points a rail | R12 |
+| Flat timing across both levels | met | mode func: setup -416.8 ps (slow), hold -140.0 ps (fast); mode shift: setup +5.5 ps (slow), hold -166.2 ps (fast); north-to-south partition skew -67 to -193 ps | R15 |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
-| Partition utilization | 47% | 47.01% at the floorplan | `make utilization` |
-| SLVT share | at most 32% | 14.7% (routed partition) | R07 |
+| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization` |
+| SLVT share | at most 32% | 16.0% in the partition, 15.5% over the whole design | `make slvt` on R14 and R12 |
 | Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` |
 | Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
-| Routed partition | DRC and LVS clean | 0 router violations, DRC and LVS passed in sign-off | R07, R08 |
-| Full sign-off run, partition | SIGNOFF PASS | FAIL: 27 checks passed, slack failed on the one pending hold path | R08 |
-| Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R08 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93% and 95% | `make function` |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 93% and 80% | `make function` |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | `make function` |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% | R14 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93% and 95% | R12 |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | R14, R12 |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted with the routed partition netlist in the placed top | `make scan-shift`, `make scan-shift-top` |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.79% (11.7 of 308.0 mW): routed partitions with extracted wires, top after its clock tree with estimated wires | `make power` |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.33% VDD, 1.50% VSS | R10 |
-| Sign-off run, top (without DRC, bench and gatesim) | SIGNOFF PASS | routing, power, IR, grid, equiv passed; slack, electrical, crossings, macros and LVS (24 shorts) failed, each pending | R10 |
-| Flat timing across both levels, mode func | met | setup -496.0 ps (slow), hold -185.2 ps (fast), partition-to-partition skew -88 to -232 ps | R11 |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted through the routed top (R12) with the routed partition (R14) in every instance | `make scan-shift-top` |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.95% (12.1 of 307.6 mW), routed partitions and routed top with extracted wires | `make power` on R12 and R14 |
 
 ## Status
+
+The RTL is not frozen. Its last change (commit `38dbbde`) registered the partition's
+table response, which the top's clock-tree trial called for (R06). The top's sign-off
+run (R12) still misses on paths that cross the die in one cycle: the read-data OR bus
+(-425 ps), the table broadcast (-220 ps) and the event lines into the per-port counters
+(-161 ps). Each has a placement remedy that has not been tried on a routed top, and
+each also has an RTL one (a station register on the table buses, `evt_status`
+registered at the partition pin), so the freeze waits for the next top run.
 
 Closed:
 - Specification, interface specification and design review (`doc/`), with the clock
   tree structure, the die as built and the bus plan of every port.
 - Reference model, vectors and the self-checking testbench, written from the
   specification.
-- Full-size RTL of both levels at HEADER_LANES = 2. The table response of the partition
-  is registered (a change that the top's clock tree trial called for, R06).
-- Designed clock trees at both levels (R05, R06): every clock gate in a root cluster at
-  the clock pin, one tree per branch, branches balanced to 24 ps in the partition, and
-  the top balanced against the partition's latency from its slow view.
-- Scan chains at both levels and a shift simulation through all 35 chains of the top,
-  run with the routed partition netlist in every instance.
-- Partition routed, filled and written to GDS, with its hand-off views
-  (`make port-views`: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC), and its
-  full sign-off run (R08).
-- Project checks for SLVT share, utilization, channels, latency on every port, flat
-  timing and skew at partition-to-partition paths, and the idle-to-full power ratio,
-  each shown failing on a bad input.
+- Full-size RTL of both levels at HEADER_LANES = 2.
+- Designed clock trees at both levels: every clock gate in a root cluster at the clock
+  pin and branches balanced in the partition (R05), and at the top a designed tree for
+  the eight partition clock pins, trimmed to 8 ps at the tree stage (R12).
+- Scan chains at both levels and a shift simulation through all 35 chains of the routed
+  top with the routed partition in every instance.
+- Partition routed, filled and written to GDS, its hold ECO (`make port-eco`, R14) and
+  its hand-off views (`make port-views`: GDS, LEF, Liberty for each corner, netlist,
+  SPEF and SDC). Its whole sign-off run ends `SIGNOFF PASS` (R14).
+- Top routed, filled and written to GDS with all eight partitions (R12), LVS and DRC
+  clean in its whole sign-off run.
+- Flat timing of both levels in every mode at both corners (R15), and project checks
+  for SLVT share, utilization, channels, latency on every port, skew at
+  partition-to-partition paths and the idle-to-full power ratio, each shown failing on
+  a bad input.
 
-Open (each miss of a sign-off run is listed in `signoff/pending`):
-- The top: routed, filled and written to GDS (R09). Its sign-off run without DRC, bench
-  and gatesim (R10) fails slack (setup -440 ps, hold -178 ps), slew on long top nets,
-  the partition LEF comparison, the constant route bit's crossing and LVS (24 shorts in
-  the merged GDS, not yet read); each is pending.
-  The top's DRC was not judged. Flat timing of both levels (R11) shows why: the eight
-  partition clock pins are not balanced against each other, so the south partitions
-  are clocked up to 230 ps before the north ones that feed them.
-- Top setup: the read-data OR bus and the event counters cross the die in one cycle.
-  The partition decodes `evt_status` after its output registers (arc 540 to 590 ps), so
-  registering it at the partition pin is the next RTL change, and the RTL is not frozen.
-- Partition hold: one input path, 4.8 ps, to be mended by a delay cell in an ECO on the
-  routed database. No ECO stage has landed: a first trial placed six delay cells, but
-  its incremental detailed routing re-routed the whole block and was stopped.
-- Surviving mutants: partition 14, 18, 96, 98, 101, 108 (108 is the reset term of the
-  registered `tbl_err`); top 18, 27, 97.
+Open (each miss of the top's sign-off run is listed in `signoff/pending`):
+- RTL freeze, which waits for the next top run (above).
+- Top timing (R12): setup -425 ps on the read-data OR bus, the table broadcast and the
+  event lines, which cross the die in one cycle with 840 ps of clock latency at each end; hold -162 ps on
+  the partition inputs fed from the receive pins, which the flow's own report put at
+  -22.7 ps; slew over the limit on 97 to 109 pins of long top nets. The routed tree
+  leaves the south partitions 67 to 193 ps ahead of the north ones (R15), because the
+  router took every north pin's wire round its partition. A trial that climbs in the
+  column channels, delays the top's clock gate ahead of the gate and holds the idle
+  detectors at their pins (R13) cured the gate and `pipe_clk_en` paths at the tree
+  stage, but its idle regions overfilled the north strip (554 overflow), so it is not
+  in the committed flow.
+- The constant route bit `core_route[10]` has no arc in the partition's view, which
+  leaves 8 top endpoints unconstrained and 8 crossings unlisted (pending).
+- `make signoff` has not run end to end from a clean checkout; its stages ran one at a
+  time in this pass.
+- Surviving mutants: partition 18, 98, 101 and 108, top 18, 27 and 97. Each was studied
+  and none can be caught from the pins with stimulus that the specification allows: the
+  reset terms 18 and 98 (partition) and 18 (top) are hidden by the resets that follow
+  them, 101 by the data qualifier, 108 because the table master reads `tbl_err` only
+  with `tbl_ack`, top 27 needs 2^42 events, and top 97 is equivalent at the pins.
 
 ## Tools
 
@@ -107,7 +122,7 @@ KLayout and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS, their full sign-off runs, flat timing, the target checks and the top's scan shift on the final databases |
 | `make layout` | Both levels to GDS, and the partition's hand-off views |
 | `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
-| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-views` | The partition to a stage |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the hold ECO on the routed partition, which the views and the top read |
 | `make top-place`, `top-cts`, `top-route`, `top-final` | The top to a stage |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
