@@ -631,6 +631,11 @@ A partition-to-partition path leaves the source pin at most 1000 - 600 - 30 = 37
 after the clock, spends about 30 ps in the row channel and reaches the receiving pin
 at about 400 ps, within the 450 ps that the receiving partition assumes.
 
+Hold inside the partition is closed last, on its routed database, by a delay cell
+beside each endpoint under 4 ps of hold slack at the fast corner, timed with the
+parasitics of a sign-off run on that database. The partition's views and GDS come from
+this final database, and the top reads nothing earlier.
+
 The limit of 3% static IR drop per rail is shared between the levels, because their
 drops add. The partition's share must also cover its M6 straps between the top's M7
 straps, which its own run does not see, so the top's M7 straps over the partitions are
