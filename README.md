@@ -14,8 +14,8 @@ idle detection.
 The design is **not signed off**. The partition `hre_port` is signed off: its whole
 sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` with 29
 checks passed (R14). The top `kenton_hre` is routed and written to GDS with all eight
-partitions (R12), and its whole sign-off run passes 25 checks, DRC, LVS, IR drop and the partition's
-level among them, with slack, slew, crossings and unconstrained endpoints open in
+partitions (R12), and its whole sign-off run passes 25 checks, DRC, LVS, IR drop and
+the partition's level among them, with slack, slew, crossings and unconstrained endpoints open in
 `signoff/pending`. It ended `SIGNOFF FAIL` only because `runs/signoff.csv` had no row
 of the top yet. The RTL is not yet frozen.
 
@@ -88,9 +88,9 @@ Closed:
 Open (each miss of the top's sign-off run is listed in `signoff/pending`):
 - RTL freeze, which waits for the next top run (above).
 - Top timing (R12): setup -425 ps on the read-data OR bus, the table broadcast and the
-  event lines, which cross the die in one cycle with 840 ps of clock latency at each end; hold -162 ps on
-  the partition inputs fed from the receive pins, which the flow's own report put at
-  -22.7 ps; slew over the limit on 97 to 109 pins of long top nets. The routed tree
+  event lines, which cross the die in one cycle with 840 ps of clock latency at each
+  end; hold -162 ps on the partition inputs fed from the receive pins, which the flow's
+  own report put at -22.7 ps; slew over the limit on 97 to 109 pins of long top nets. The routed tree
   leaves the south partitions 67 to 193 ps ahead of the north ones (R15), because the
   router took every north pin's wire round its partition. A trial that climbs in the
   column channels, delays the top's clock gate ahead of the gate and holds the idle
@@ -101,11 +101,13 @@ Open (each miss of the top's sign-off run is listed in `signoff/pending`):
   leaves 8 top endpoints unconstrained and 8 crossings unlisted (pending).
 - `make signoff` has not run end to end from a clean checkout; its stages ran one at a
   time in this pass.
-- Surviving mutants: partition 18, 98, 101 and 108, top 18, 27 and 97. Each was studied
-  and none can be caught from the pins with stimulus that the specification allows: the
-  reset terms 18 and 98 (partition) and 18 (top) are hidden by the resets that follow
-  them, 101 by the data qualifier, 108 because the table master reads `tbl_err` only
-  with `tbl_ack`, top 27 needs 2^42 events, and top 97 is equivalent at the pins.
+- Surviving mutants: partition 18, 98, 101 and 108, top 18, 27 and 97. No test from the
+  pins within the specification was found for them: the reset terms 18 (partition) and
+  18 (top) are hidden by the resets that follow them, 98 shows only with a reset pulse
+  shorter than the specification's two cycles, 101 is masked by the data qualifier,
+  top 27 needs 2^42 events and top 97 is equivalent at the pins. 108 (the reset term
+  of the registered `tbl_err`) could be caught by a bench at the partition level, which
+  the configuration does not have.
 
 ## Tools
 
