@@ -64,7 +64,12 @@ record       FAIL    ``runs/signoff.csv`` had no row of the top
 
 The remaining checks (placement, size, structure, equiv, grid, parasitics, corners,
 exceptions, rtl, goals) pass. The verdict was ``SIGNOFF FAIL`` with 25 checks passed,
-failed only on the record.
+failed only on the record. The same run again with ``--record``, which wrote the top's
+rows into ``runs/signoff.csv``, ends as follows.
+
+.. code-block:: text
+
+   SIGNOFF OPEN kenton_hre (not signed off): 25 passed; open: crossings, slack, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 Cause
 =======

@@ -18,3 +18,23 @@ hre_port,setup_slack_ns,0.007835
 hre_port,synth_cells,27017
 hre_port,timed_endpoints,27560
 hre_port,wire_length_um,353282
+kenton_hre,bench_busy_end_ns,6030.5
+kenton_hre,bench_busy_start_ns,5658.5
+kenton_hre,bench_idle_end_ns,7277
+kenton_hre,bench_idle_start_ns,7027
+kenton_hre,bench_latency_cycles,10
+kenton_hre,bench_latency_spread_cycles,0
+kenton_hre,bench_line_rate_pct,100
+kenton_hre,cell_area_um2,2907.66
+kenton_hre,core_area_um2,166285
+kenton_hre,die_area_um2,168142
+kenton_hre,excepted_endpoints,8
+kenton_hre,exceptions,4
+kenton_hre,hold_slack_ns,-0.162264
+kenton_hre,max_delays_ns,1
+kenton_hre,period_ns,1
+kenton_hre,power_mw,174.317
+kenton_hre,setup_slack_ns,-0.425362
+kenton_hre,synth_cells,12113
+kenton_hre,timed_endpoints,35242
+kenton_hre,wire_length_um,420071

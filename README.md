@@ -15,9 +15,8 @@ The design is **not signed off**. The partition `hre_port` is signed off: its wh
 sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` with 29
 checks passed (R14). The top `kenton_hre` is routed and written to GDS with all eight
 partitions (R12), and its whole sign-off run passes 25 checks, DRC, LVS, IR drop and
-the partition's level among them, with slack, slew, crossings and unconstrained endpoints open in
-`signoff/pending`. It ended `SIGNOFF FAIL` only because `runs/signoff.csv` had no row
-of the top yet. The RTL is not yet frozen.
+the partition's level among them, and ends `SIGNOFF OPEN`: slack, slew, crossings and
+unconstrained endpoints miss, each listed in `signoff/pending`. The RTL is not yet frozen.
 
 ## Targets and results
 
@@ -37,7 +36,7 @@ the SRAMs' typical-only views are estimates.
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
 | Core clock, top, setup | 1.0 GHz | -425 ps, 222 endpoints (read-data OR bus and table broadcast across the die) | R12 |
 | Hold, top | >= 0 | -162 ps at the fast corner (4,185 endpoints), -96 ps at the slow corner, on partition inputs from the receive pins | R12 |
-| Full sign-off run, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks passed; open (pending): slack, electrical, crossings, constrained; failed: record, since `runs/signoff.csv` had no row of the top | R12 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; open (pending): slack, electrical, crossings, constrained | R12 |
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.50% (10.5 mV), fed at 360 bump points a rail | R12 |
 | Flat timing across both levels | met | mode func: setup -416.8 ps (slow), hold -140.0 ps (fast); mode shift: setup +5.5 ps (slow), hold -166.2 ps (fast); north-to-south partition skew -67 to -193 ps | R15 |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
