@@ -286,7 +286,8 @@ Each partition reports the status of every slot position of its output beat on
 ``evt_status[2p+1:2p]``, in the cycle in which the beat is on its ``core_*`` pins. The
 codes are 0 for no header, 1 routed, 2 miss and 3 overrun, and all bits are 0 while
 ``core_valid`` = 0. The counters are updated from the partition pins, before the
-feedthrough, as follows.
+feedthrough, through one register beside the partition, so an event on the pins in cycle
+t is in the counter from cycle t + 3. They count as follows.
 
 * FLITS adds 1 in each cycle with ``core_valid`` = 1 and ``core_start`` = 1.
 * ROUTED, MISSES and OVERRUNS add the number of positions with their code, 0 to 4 in a
@@ -298,7 +299,9 @@ cycle within the access, and which events of the access's own cycles it includes
 free. Discarded flits are not counted.
 
 The idle detector ``hre_idle`` of port N counts consecutive ``clk`` cycles with
-``rxN_valid`` = 0 at the die pin. With L = max(IDLE_CYCLES, 16), ``pipe_clk_en`` is 0
+``rxN_valid`` = 0. For a north-row port (N even) it watches the die pin. For a south-row
+port it watches the same valid one cycle later, at the north partition's feedthrough
+output, which lies beside its own partition's pins rather than a partition height away. With L = max(IDLE_CYCLES, 16), ``pipe_clk_en`` is 0
 from the cycle after the L-th such cycle. A cycle with ``rxN_valid`` = 1 sets
 ``pipe_clk_en`` to 1 from the next cycle and restarts the count, and a new IDLE_CYCLES
 value applies from the port's next beat. ``pipe_clk_en`` is 1 during a core reset. It

@@ -40,6 +40,7 @@ kenton_hre          top        clk, aclk  partitions, die pins, read-data OR bus
 hre_axi_slave       top        aclk       AXI4-Lite slave, one transfer at a time
 hre_csr             top        aclk       global registers, handshake to the table master
 hre_table_master    top        clk        table, CONTROL and counter access
+hre_table_station   top        clk        one per port, table-port registers at its pins
 hre_counters        top        clk        one per port, 48-bit flit and status counters
 hre_idle            top        clk        one per port, receive idle detector
 hre_reset_sync      top        clk, aclk  one per reset domain
@@ -344,6 +345,22 @@ flag holds the gate open, so an SRAM is never written on a stopped clock. A core
 aborts an access, and nothing is written unless the write cycle has already happened.
 The acknowledge, error and read data leave the partition from registers, one cycle after
 the access ends, because the top's read-data OR bus spans the die.
+
+7.3 Table access at the top
+---------------------------
+
+The table master sits in the east column, up to a die width from a partition's table
+pins. Each partition has a table station, ``hre_table_station``, beside its control pins:
+one register stage for the request (``tbl_req`` and the broadcast fields) on the way in,
+and one for the acknowledge, error and read data on the way out. The rows' read-data OR
+buses start at the stations' output registers, so every table wire between the master
+and a partition is a path from one top register to another, and no partition path
+shares its cycle with a die-width wire. The request is a level held until the master
+sees the acknowledge, and the acknowledge and read data are one-cycle pulses, so the two
+station cycles add latency and change no outcome: the partition's wait count and limit
+are its own, and the master drops the request only after the delayed acknowledge.
+The stations were added after the first routed top (R12), whose sign-off run showed
+the read-data bus at -425 ps and the broadcast at -220 ps at the slow corner.
 
 8 Clocks, resets and clock gating
 =================================
@@ -682,9 +699,12 @@ core(2c)       558   u_port(2c), row channel, u_port(2c+1)       M5, M6    F1 in
                      ``ft_in`` to ``ft_out``, south strip                  u_port(2c+1)
                      buffer, die pin
 core(2c+1)     558   u_port(2c+1), south strip buffer, die pin   M5        none          0
-table access   67    east column along each row, broadcast       M4, M6    none          0
-read data      34    OR gates beside each partition, one bus     M4, M6    none          0
-                     for each row
+table access   67    east column along each row, broadcast to    M4, M6    table         1
+                     each partition's table station                        station
+read data      34    table station beside each partition, OR     M4, M6    table         1
+                     gates, one bus for each row                           station
+events         9     partition pins to the counters' event       M4, M6    event         1
+                     register beside them                                  register
 per partition  18    ``tbl_req``, ``pipe_clk_en``, events, scan  M4, M6    none          0
 =============  ====  ==========================================  ========  ============  ======
 

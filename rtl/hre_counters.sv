@@ -22,20 +22,34 @@ module hre_counters (
   localparam int POSITIONS = 4;
   localparam int HALF      = 24;
 
+  logic            flit_event;
+  logic [7:0]      status_event;
   logic [2:0]      event_count [COUNTERS];
   logic [2:0]      increment   [COUNTERS];
   logic [HALF-1:0] count_low   [COUNTERS];
   logic [HALF-1:0] count_high  [COUNTERS];
   logic            carry       [COUNTERS];
 
+  // The partition's event and output wires are registered first, beside its pins, so that
+  // they reach the counters wherever these are placed; every count lags by one cycle.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      flit_event   <= 1'b0;
+      status_event <= 8'd0;
+    end else begin
+      flit_event   <= core_valid && core_start;
+      status_event <= evt_status;
+    end
+  end
+
   // Events per cycle
   always_comb begin
-    event_count[0] = {2'd0, core_valid && core_start};
+    event_count[0] = {2'd0, flit_event};
     for (int index = 1; index < COUNTERS; index++) begin
       event_count[index] = 3'd0;
       for (int position = 0; position < POSITIONS; position++) begin
         event_count[index] = event_count[index]
-                           + {2'd0, evt_status[2*position +: 2] == 2'(index)};
+                           + {2'd0, status_event[2*position +: 2] == 2'(index)};
       end
     end
   end

@@ -120,13 +120,24 @@ module kenton_hre (
   logic [PORTS-1:0]        pipe_clk_en;
   logic [PORTS-1:0][7:0]   evt_status;
 
+  logic [PORTS-1:0]        master_tbl_req;
+  logic                    master_tbl_write;
+  logic [1:0]              master_tbl_sel;
+  logic [9:0]              master_tbl_addr;
+  logic [31:0]             master_tbl_wdata;
+  logic [3:0]              master_tbl_wstrb;
+  logic [15:0]             master_tbl_limit;
+  logic [PORTS-1:0]        master_tbl_ack;
+  logic [PORTS-1:0]        master_tbl_err;
+  logic [PORTS-1:0][31:0]  master_tbl_rdata;
+
   logic [PORTS-1:0]        tbl_req;
-  logic                    tbl_write;
-  logic [1:0]              tbl_sel;
-  logic [9:0]              tbl_addr;
-  logic [31:0]             tbl_wdata;
-  logic [3:0]              tbl_wstrb;
-  logic [15:0]             tbl_limit;
+  logic [PORTS-1:0]        tbl_write;
+  logic [PORTS-1:0][1:0]   tbl_sel;
+  logic [PORTS-1:0][9:0]   tbl_addr;
+  logic [PORTS-1:0][31:0]  tbl_wdata;
+  logic [PORTS-1:0][3:0]   tbl_wstrb;
+  logic [PORTS-1:0][15:0]  tbl_limit;
   logic [PORTS-1:0]        tbl_ack;
   logic [PORTS-1:0]        tbl_err;
   logic [PORTS-1:0][31:0]  tbl_rdata;
@@ -288,12 +299,12 @@ module kenton_hre (
     .core_route  (partition_core_route[0]),
     .ft_out      (partition_ft_out[0]),
     .tbl_req     (tbl_req[0]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[0]),
+    .tbl_sel     (tbl_sel[0]),
+    .tbl_addr    (tbl_addr[0]),
+    .tbl_wdata   (tbl_wdata[0]),
+    .tbl_wstrb   (tbl_wstrb[0]),
+    .tbl_limit   (tbl_limit[0]),
     .tbl_ack     (tbl_ack[0]),
     .tbl_err     (tbl_err[0]),
     .tbl_rdata   (tbl_rdata[0]),
@@ -317,12 +328,12 @@ module kenton_hre (
     .core_route  (partition_core_route[1]),
     .ft_out      (partition_ft_out[1]),
     .tbl_req     (tbl_req[1]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[1]),
+    .tbl_sel     (tbl_sel[1]),
+    .tbl_addr    (tbl_addr[1]),
+    .tbl_wdata   (tbl_wdata[1]),
+    .tbl_wstrb   (tbl_wstrb[1]),
+    .tbl_limit   (tbl_limit[1]),
     .tbl_ack     (tbl_ack[1]),
     .tbl_err     (tbl_err[1]),
     .tbl_rdata   (tbl_rdata[1]),
@@ -346,12 +357,12 @@ module kenton_hre (
     .core_route  (partition_core_route[2]),
     .ft_out      (partition_ft_out[2]),
     .tbl_req     (tbl_req[2]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[2]),
+    .tbl_sel     (tbl_sel[2]),
+    .tbl_addr    (tbl_addr[2]),
+    .tbl_wdata   (tbl_wdata[2]),
+    .tbl_wstrb   (tbl_wstrb[2]),
+    .tbl_limit   (tbl_limit[2]),
     .tbl_ack     (tbl_ack[2]),
     .tbl_err     (tbl_err[2]),
     .tbl_rdata   (tbl_rdata[2]),
@@ -375,12 +386,12 @@ module kenton_hre (
     .core_route  (partition_core_route[3]),
     .ft_out      (partition_ft_out[3]),
     .tbl_req     (tbl_req[3]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[3]),
+    .tbl_sel     (tbl_sel[3]),
+    .tbl_addr    (tbl_addr[3]),
+    .tbl_wdata   (tbl_wdata[3]),
+    .tbl_wstrb   (tbl_wstrb[3]),
+    .tbl_limit   (tbl_limit[3]),
     .tbl_ack     (tbl_ack[3]),
     .tbl_err     (tbl_err[3]),
     .tbl_rdata   (tbl_rdata[3]),
@@ -404,12 +415,12 @@ module kenton_hre (
     .core_route  (partition_core_route[4]),
     .ft_out      (partition_ft_out[4]),
     .tbl_req     (tbl_req[4]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[4]),
+    .tbl_sel     (tbl_sel[4]),
+    .tbl_addr    (tbl_addr[4]),
+    .tbl_wdata   (tbl_wdata[4]),
+    .tbl_wstrb   (tbl_wstrb[4]),
+    .tbl_limit   (tbl_limit[4]),
     .tbl_ack     (tbl_ack[4]),
     .tbl_err     (tbl_err[4]),
     .tbl_rdata   (tbl_rdata[4]),
@@ -433,12 +444,12 @@ module kenton_hre (
     .core_route  (partition_core_route[5]),
     .ft_out      (partition_ft_out[5]),
     .tbl_req     (tbl_req[5]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[5]),
+    .tbl_sel     (tbl_sel[5]),
+    .tbl_addr    (tbl_addr[5]),
+    .tbl_wdata   (tbl_wdata[5]),
+    .tbl_wstrb   (tbl_wstrb[5]),
+    .tbl_limit   (tbl_limit[5]),
     .tbl_ack     (tbl_ack[5]),
     .tbl_err     (tbl_err[5]),
     .tbl_rdata   (tbl_rdata[5]),
@@ -462,12 +473,12 @@ module kenton_hre (
     .core_route  (partition_core_route[6]),
     .ft_out      (partition_ft_out[6]),
     .tbl_req     (tbl_req[6]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[6]),
+    .tbl_sel     (tbl_sel[6]),
+    .tbl_addr    (tbl_addr[6]),
+    .tbl_wdata   (tbl_wdata[6]),
+    .tbl_wstrb   (tbl_wstrb[6]),
+    .tbl_limit   (tbl_limit[6]),
     .tbl_ack     (tbl_ack[6]),
     .tbl_err     (tbl_err[6]),
     .tbl_rdata   (tbl_rdata[6]),
@@ -491,12 +502,12 @@ module kenton_hre (
     .core_route  (partition_core_route[7]),
     .ft_out      (partition_ft_out[7]),
     .tbl_req     (tbl_req[7]),
-    .tbl_write   (tbl_write),
-    .tbl_sel     (tbl_sel),
-    .tbl_addr    (tbl_addr),
-    .tbl_wdata   (tbl_wdata),
-    .tbl_wstrb   (tbl_wstrb),
-    .tbl_limit   (tbl_limit),
+    .tbl_write   (tbl_write[7]),
+    .tbl_sel     (tbl_sel[7]),
+    .tbl_addr    (tbl_addr[7]),
+    .tbl_wdata   (tbl_wdata[7]),
+    .tbl_wstrb   (tbl_wstrb[7]),
+    .tbl_limit   (tbl_limit[7]),
     .tbl_ack     (tbl_ack[7]),
     .tbl_err     (tbl_err[7]),
     .tbl_rdata   (tbl_rdata[7]),
@@ -507,14 +518,50 @@ module kenton_hre (
   );
 
   // ---------------------------------------------------------------------------------------
+  // Table stations, one beside each partition's table pins
+  // ---------------------------------------------------------------------------------------
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_station
+    hre_table_station u_station (
+      .clk          (clk),
+      .core_reset_n (core_reset_n),
+      .master_req   (master_tbl_req[port]),
+      .master_write (master_tbl_write),
+      .master_sel   (master_tbl_sel),
+      .master_addr  (master_tbl_addr),
+      .master_wdata (master_tbl_wdata),
+      .master_wstrb (master_tbl_wstrb),
+      .master_limit (master_tbl_limit),
+      .master_ack   (master_tbl_ack[port]),
+      .master_err   (master_tbl_err[port]),
+      .master_rdata (master_tbl_rdata[port]),
+      .tbl_req      (tbl_req[port]),
+      .tbl_write    (tbl_write[port]),
+      .tbl_sel      (tbl_sel[port]),
+      .tbl_addr     (tbl_addr[port]),
+      .tbl_wdata    (tbl_wdata[port]),
+      .tbl_wstrb    (tbl_wstrb[port]),
+      .tbl_limit    (tbl_limit[port]),
+      .tbl_ack      (tbl_ack[port]),
+      .tbl_err      (tbl_err[port]),
+      .tbl_rdata    (tbl_rdata[port])
+    );
+  end
+
+  // ---------------------------------------------------------------------------------------
   // Idle detection and counters
   // ---------------------------------------------------------------------------------------
 
+  // A north-row port's detector watches its valid at the die pin. A south-row port's
+  // watches the same valid at the north partition's feedthrough output in the row channel,
+  // one cycle later and beside its own partition's pins, since the die pin lies a partition
+  // height away. The partition holds its gate open while P1 to P8 hold a beat, so the later
+  // count closes the gate one cycle later and never on work in flight.
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     hre_idle u_idle (
       .clk          (clk),
       .core_reset_n (core_reset_n),
-      .rx_valid     (rx_valid[port]),
+      .rx_valid     (partition_rx_valid[port]),
       .idle_limit   (idle_limit),
       .pipe_clk_en  (pipe_clk_en[port])
     );
@@ -603,16 +650,16 @@ module kenton_hre (
     .access_active     (table_active),
     .access_read_data  (table_read_data),
     .access_error      (table_error),
-    .tbl_req           (tbl_req),
-    .tbl_write         (tbl_write),
-    .tbl_sel           (tbl_sel),
-    .tbl_addr          (tbl_addr),
-    .tbl_wdata         (tbl_wdata),
-    .tbl_wstrb         (tbl_wstrb),
-    .tbl_limit         (tbl_limit),
-    .tbl_ack           (tbl_ack),
-    .tbl_err           (tbl_err),
-    .tbl_rdata         (tbl_rdata),
+    .tbl_req           (master_tbl_req),
+    .tbl_write         (master_tbl_write),
+    .tbl_sel           (master_tbl_sel),
+    .tbl_addr          (master_tbl_addr),
+    .tbl_wdata         (master_tbl_wdata),
+    .tbl_wstrb         (master_tbl_wstrb),
+    .tbl_limit         (master_tbl_limit),
+    .tbl_ack           (master_tbl_ack),
+    .tbl_err           (master_tbl_err),
+    .tbl_rdata         (master_tbl_rdata),
     .counter_read      (counter_read),
     .counter_index     (counter_index),
     .counter_value     (counter_value)

@@ -18,7 +18,7 @@ export DESIGN_NICKNAME = kenton_hre
 # view as a black box.
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
 TOP_MODULES = hre_pkg hre_clock_gate hre_sync hre_reset_sync hre_idle hre_counters \
-              hre_table_master hre_csr hre_axi_slave kenton_hre
+              hre_table_master hre_table_station hre_csr hre_axi_slave kenton_hre
 
 export VERILOG_FILES    = $(wildcard $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TOP_MODULES))))
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/kenton_hre.sdc
@@ -120,6 +120,8 @@ export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/top_outline.tcl
 export FOOTPRINT_TCL         = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL  = $(FLOW_SCRIPTS)/top_fence.tcl
+# Width of each port's placement region at its partition's control pins
+export TOP_IDLE_REGION_UM    = 60
 export MACRO_ROWS_HALO_X     = 1.08
 export MACRO_ROWS_HALO_Y     = 1.08
 
@@ -144,7 +146,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export SCAN_MAX_LENGTH        = 1520
-export POST_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_release.tcl
+# The fences only steer global placement. Legalizing inside them failed
+# once the idle detectors' regions took part of the north strip (R13).
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_release.tcl
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -169,10 +173,12 @@ export TOP_SIGNAL_REPEATER_UM = 100
 # Routing
 # ----------------------------------------------------------------------
 
-# The top's remaining setup misses are die-crossing paths that sizing cannot
-# mend, and repair after global routing spent its time on them without
-# moving the worst slack, so routing goes on from the tree's repair
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing sees the layers that the long strip nets
+# took (R10: 390 ps in one strip wire, slew up to 0.87 ns, with repair
+# there switched off). R16 spent it on die-crossing paths, which the
+# table stations and the event registers now cut.
+export SKIP_INCREMENTAL_REPAIR = 0
+
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------

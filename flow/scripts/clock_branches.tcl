@@ -52,7 +52,8 @@ proc branch_tree {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[is_clock_buffer $inst]} {
+            if {[is_clock_buffer $inst] || ([is_clock_gate $inst] && [$iterm getMTerm] ne "NULL"
+                                               && [[$iterm getMTerm] getName] eq "CLK")} {
                 # The tree builder's dummy loads drive nothing
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {

@@ -37,9 +37,9 @@ puts [format "top_clock_balance: partition latency %.1f to %.1f ps, mean taken a
 # ----------------------------------------------------------------------
 
 set names {clk_registers clk_partitions axi_clk_registers}
-foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst]} {
-        lappend names [[[$inst findITerm GCLK] getNet] getName]
+foreach net [$block getNets] {
+    if {[regexp {^(axi_)?clk_gate_[0-9]+$} [$net getName]]} {
+        lappend names [$net getName]
     }
 }
 

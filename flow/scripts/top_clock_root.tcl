@@ -36,8 +36,12 @@ foreach port {clk axi_clk} {
     foreach iterm $loads {
         set inst [$iterm getInst]
         if {[is_clock_gate $inst]} {
+            # The gate's branch is delayed ahead of the gate, so that its
+            # enable is captured late, as the registers that launch it are
             $inst swapMaster $gate_master
-            lappend cluster $inst
+            set gate_buffer [new_branch ${port}_gate_[dict get $counts gates] $clock_net $buffer_master]
+            move_load $iterm [[$gate_buffer findITerm Y] getNet]
+            lappend cluster $gate_buffer $inst
             lappend branch_nets [[$inst findITerm GCLK] getNet]
             dict incr counts gates
         } elseif {[[$inst getMaster] isBlock]} {
@@ -74,15 +78,16 @@ foreach port {clk axi_clk} {
 # ----------------------------------------------------------------------
 
 # The eight partition clock pins sit at the middle of each partition's
-# north edge: the north row's in the north strip, the south row's in the
-# row channel, one pair to a column. The tree runs along the row channel,
-# where the clock pin enters: a trunk from the east pin to the root midway
-# between the middle columns, one half to the midpoint of each column pair,
-# one branch to each column, and at each column one buffer for each of its
-# two pins. Every pin thus sees the same buffers and the same wire lengths
-# but the last: the north pin's buffer drives the wire over its partition.
-# No other wire is longer than the repeater step, and the pins are trimmed
-# to each other after the tree (top_clock_balance.tcl).
+# north edge: the north row's in the north strip, the south row's at the
+# row channel. The router does not take a wire across a partition on M7,
+# and a north pin wire left to it went round its partition through the
+# nearest column channel (R12). The tree therefore runs along the row
+# channel, where the clock pin enters, and climbs to the north strip only in
+# the column channels: a trunk from the east pin to the root between the
+# middle columns, one half to the channel between each column pair, and in
+# that channel one buffer for the pair's south pins and one that drives the
+# climb to a buffer in the north strip for its north pins. The pins are
+# trimmed to each other after the tree (top_clock_balance.tcl).
 
 proc tree_buffer {name driver_net x y master} {
     set inst [new_branch $name $driver_net $master]
@@ -112,11 +117,13 @@ set step $::env(TOP_CLOCK_REPEATER_UM)
 # north one, and the rows' edges
 set columns [dict create]
 set bottoms {}
+set north_edge 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set box [[$inst findITerm clk] getBBox]
         dict lappend columns [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}] [$inst findITerm clk]
         lappend bottoms [[$inst getBBox] yMin]
+        set north_edge [expr {max($north_edge, [[$inst getBBox] yMax])}]
     }
 }
 set bottoms [lsort -integer -unique $bottoms]
@@ -124,38 +131,50 @@ if {[llength $bottoms] != 2 || [dict size $columns] != 4} {
     error "top_clock_root: partitions are not in two rows of four columns"
 }
 set south_top 0
-set north_bottom [lindex $bottoms 1]
+set column_edges {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [lindex $bottoms 0]} {
         set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+        lappend column_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
     }
 }
-set row_um [expr {$row_height / double($dbu)}]
-set channel_y [expr {floor(($south_top + $north_bottom) / 2.0 / $dbu / $row_um) * $row_um}]
+set row_um    [expr {$row_height / double($dbu)}]
+set channel_y [expr {floor(($south_top + [lindex $bottoms 1]) / 2.0 / $dbu / $row_um) * $row_um}]
+set strip_y   [expr {floor(($north_edge + [$core yMax]) / 2.0 / $dbu / $row_um) * $row_um}]
 
+# Column channel centres, west to east
+set column_edges [lsort -integer $column_edges]
+set channels {}
+foreach index {1 3 5} {
+    lappend channels [expr {([lindex $column_edges $index] + [lindex $column_edges [expr {$index + 1}]]) / 2.0 / $dbu}]
+}
+lassign $channels channel01 channel12 channel23
 lassign [lsort -integer [dict keys $columns]] x0 x1 x2 x3
-set root_x [expr {($x1 + $x2) / 2.0}]
-set halves [list west [expr {($x0 + $x1) / 2.0}] [list $x0 $x1] \
-                 east [expr {($x2 + $x3) / 2.0}] [list $x2 $x3]]
 
 set partition_net [$block findNet clk_partitions]
 set trunk_x [expr {[lindex [[$block findInst clk_partitions_buffer] getLocation] 0] / double($dbu)}]
-set root_net [tree_chain clk_tree_trunk $partition_net $trunk_x $root_x $channel_y $step $buffer_master]
-foreach {side half_x half_columns} $halves {
-    set net [tree_buffer clk_tree_${side} $root_net $root_x $channel_y $buffer_master]
-    set half_net [tree_chain clk_tree_${side} $net $root_x $half_x $channel_y $step $buffer_master]
+set root_net [tree_chain clk_tree_trunk $partition_net $trunk_x $channel12 $channel_y $step $buffer_master]
+foreach {side half_x half_columns} [list west $channel01 [list $x0 $x1] east $channel23 [list $x2 $x3]] {
+    set net [tree_buffer clk_tree_${side} $root_net $channel12 $channel_y $buffer_master]
+    set half_net [tree_chain clk_tree_${side} $net $channel12 $half_x $channel_y $step $buffer_master]
+
+    set south_net [tree_buffer clk_tree_${side}_south $half_net $half_x $channel_y $buffer_master]
+    set climb_net [tree_buffer clk_tree_${side}_north $half_net $half_x $channel_y $buffer_master]
+    set north_net [tree_buffer clk_tree_${side}_strip $climb_net $half_x $strip_y $buffer_master]
+
     foreach column_x $half_columns {
-        set column [lsearch -exact [lsort -integer [dict keys $columns]] $column_x]
-        set net [tree_buffer clk_tree_column${column} $half_net $half_x $channel_y $buffer_master]
-        set column_net [tree_chain clk_tree_column${column} $net $half_x $column_x $channel_y $step $buffer_master]
         foreach iterm [dict get $columns $column_x] {
             set name [[$iterm getInst] getName]
-            tree_buffer clk_${name} $column_net $column_x $channel_y $buffer_master
+            if {[[[$iterm getInst] getBBox] yMin] == [lindex $bottoms 0]} {
+                tree_buffer clk_${name} $south_net $column_x $channel_y $buffer_master
+            } else {
+                tree_buffer clk_${name} $north_net $column_x $strip_y $buffer_master
+            }
             move_load $iterm [$block findNet clk_${name}]
         }
     }
 }
-puts "top_clock_root: partitions' tree of [llength $::top_tree_cells] buffers, row channel at [format %.3f $channel_y] um, root at [format %.3f $root_x] um"
+puts "top_clock_root: partitions' tree of [llength $::top_tree_cells] buffers, row channel at [format %.3f $channel_y] um, north strip at [format %.3f $strip_y] um"
 lappend cluster_cells {*}$::top_tree_cells
 
 detailed_placement

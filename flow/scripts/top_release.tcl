@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # top_release.tcl
-# Removes the east-column fence once cells are placed
+# Removes the placement fences before legalization
 # ----------------------------------------------------------------------
 
 # The fence only steers placement. Clock and repair buffers join no group,
