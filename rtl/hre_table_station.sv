@@ -39,9 +39,13 @@ module hre_table_station (
 );
 
   // Request: the master changes its fields only when it starts an access,
-  // so they reach the partition in the same cycle as the request. They
-  // load every cycle: an enable would give each station a clock gate of
-  // its own for 65 registers that toggle once an access.
+  // so they reach the partition in the same cycle as the request, and stay
+  // while it is held. Each station passes them only with its own request
+  // and holds 0 otherwise, so that the eight stations' registers differ:
+  // synthesis merges registers with equal inputs, and one merged set
+  // served all eight partitions from port 0's pins (R17 first attempt).
+  // An enable in place of the AND would give each station a clock gate for
+  // 65 registers that load once an access.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       tbl_req <= 1'b0;
@@ -51,12 +55,12 @@ module hre_table_station (
   end
 
   always_ff @(posedge clk) begin
-    tbl_write <= master_write;
-    tbl_sel   <= master_sel;
-    tbl_addr  <= master_addr;
-    tbl_wdata <= master_wdata;
-    tbl_wstrb <= master_wstrb;
-    tbl_limit <= master_limit;
+    tbl_write <= master_req && master_write;
+    tbl_sel   <= master_req ? master_sel   : 2'd0;
+    tbl_addr  <= master_req ? master_addr  : 10'd0;
+    tbl_wdata <= master_req ? master_wdata : 32'd0;
+    tbl_wstrb <= master_req ? master_wstrb : 4'd0;
+    tbl_limit <= master_req ? master_limit : 16'd0;
   end
 
   // Response: one-cycle pulses, read data zero outside a read's pulse, so

@@ -26,9 +26,10 @@ R12    kenton_hre, designed tree     sign-off      -425.4    -19,520      -162.3
 R13    kenton_hre, channel trial     global route  -208.3    --           +1.9 (4)  554       --     168,140 die
 R14    hre_port, hold ECO            sign-off      +7.8      0            +5.5      --        0      17,748 die
 R15    both levels, flat             flat timing   -416.8    -39,113      -140.0    --        --     --
+R16    kenton_hre, idle regions      global route  -351.6    -19,692      +2.1 (4)  0         --     168,140 die
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
 (2) The flow's final report with its own parasitics.
 (3) The sign-off run's figures are in its record.
-(4) At the tree stage; global routing ended with overflow.
+(4) At the tree stage.
