@@ -465,28 +465,35 @@ below the registers' buffer and the gate. The partitions' branch is a designed t
 because the builder's tree put the eight partition clock pins 374 to 669 ps from the
 clock pin (R10). Each partition's clock pin lies at the middle of its north edge, so each
 column's two pins share one x, the north row's in the north strip and the south row's at
-the row channel. The tree runs along the row channel, where the clock pin enters, as
-given in the following table. Every cell is a ``BUFx12_ASAP7_75t_L``, and no wire is
-longer than 70 um except the north pins' wires.
+the row channel. The router does not take a wire across a partition on M7: a north pin
+wire left to it went round its partition through the nearest column channel (about
+275 um in R12). The tree therefore runs along the row channel, where the clock pin
+enters, and climbs to the north strip only in the column channels between columns 0
+and 1 and between columns 2 and 3, as given in the following table. Every cell is a
+``BUFx12_ASAP7_75t_L``, and no wire is longer than 70 um.
 
 ===========  ===========================  ============================================
 Level        Cells                        Placement
 ===========  ===========================  ============================================
-trunk        4 repeaters                  from the clock pin to the root, midway
+trunk        repeaters                    from the clock pin to the root, midway
                                           between columns 1 and 2
-half         1 buffer and 2 repeaters     from the root to the midpoint of columns
-                                          0 and 1, and of columns 2 and 3
-column       1 buffer and 1 repeater      from the half's end to the column
-pin          1 buffer for each pin        at the column, in the row channel
+half         1 buffer and repeaters       from the root to the column channel of each
+                                          column pair
+south pins   1 buffer for each pair       in that channel at the row channel, driving
+                                          the pair's two south pins
+climb        repeaters                    up that channel to the north strip
+north pins   1 buffer for each pair       in the north strip, driving the pair's two
+                                          north pins
 ===========  ===========================  ============================================
 
-Every pin thus sees the same cells and wire lengths up to its own buffer. The north
-pin's buffer drives a wire to the far edge of its partition, which the router takes
-round the partition through the nearest column channel (about 275 um in R12). The eight
-pins are then trimmed to the latest by ``BUFx2`` delay buffers at their own buffers,
-and the top's registers and gate are balanced against the pins plus the partition's
-internal latency, which the top reads as the midpoint of the clock tree paths in the
-partition's slow view.
+The eight pins are then trimmed to the latest by ``BUFx2`` delay buffers at their own
+buffers (1.6 ps apart at the tree stage in R17), and the top's registers and gate are
+balanced against the pins plus the partition's internal latency, which the top reads as
+the midpoint of the clock tree paths in the partition's slow view. The top's clock gate
+is fed by a buffer of its own, and the delay that balances its branch stands ahead of the
+gate, so that its enable is captured as late as the registers that launch it. The
+balance aligns each branch's mean; the spread inside the registers' branch is the tree
+builder's, 698 to 988 ps at the tree stage in R17 over a branch that spans the die.
 
 9 Modes and scan
 ================

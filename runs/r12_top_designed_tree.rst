@@ -14,7 +14,7 @@ without repair after global routing. After R14, the GDS was merged again with th
 partition's ECO layout, and the top's whole sign-off run (``make signoff-top``, 10
 threads) was made on it.
 
-.. image:: images/kenton_hre_6_final.png
+.. image:: images/kenton_hre_6_final_r12.png
    :width: 700
 
 2 Result

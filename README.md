@@ -9,14 +9,15 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions, run R12](runs/images/kenton_hre_6_final_small.png)
+![Routed top level with all eight partitions, run R17](runs/images/kenton_hre_6_final_r17_small.png)
 
 The design is **not signed off**. The partition `hre_port` is signed off: its whole
 sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` with 29
-checks passed (R14). The top `kenton_hre` is routed and written to GDS with all eight
-partitions (R12), and its whole sign-off run passes 25 checks, DRC, LVS, IR drop and
-the partition's level among them, and ends `SIGNOFF OPEN`: slack, slew, crossings and
-unconstrained endpoints miss, each listed in `signoff/pending`. The RTL is not yet frozen.
+checks passed (R14). The top `kenton_hre` is routed with 0 DRT violations and written
+to GDS with all eight partitions on the frozen RTL (R17), and its whole sign-off run
+passes DRC, LVS, IR drop, the partition's level and most other checks, and ends
+`SIGNOFF OPEN`: slack, slew, crossings and unconstrained endpoints miss, each listed in
+`signoff/pending`. The RTL is frozen at commit `e77faf3` (see Status).
 
 ## Targets and results
 
@@ -55,58 +56,68 @@ the SRAMs' typical-only views are estimates.
 
 ## Status
 
-The RTL is not frozen. Its last change (commit `38dbbde`) registered the partition's
-table response, which the top's clock-tree trial called for (R06). The top's sign-off
-run (R12) still misses on paths that cross the die in one cycle: the read-data OR bus
-(-425 ps), the table broadcast (-220 ps) and the event lines into the per-port counters
-(-161 ps). Each has a placement remedy that has not been tried on a routed top, and
-each also has an RTL one (a station register on the table buses, `evt_status`
-registered at the partition pin), so the freeze waits for the next top run.
+**RTL freeze: commit `e77faf3`.** The RTL of both levels is frozen there, and the die
+outline with it (564.084 x 298.080 um, two rows of four, channels of 2.04 and 11.976 um,
+partitions at 47.01% utilization). Its last changes were made for R17, each for a
+failing report: a table station beside each partition's control pins (R12: read-data OR
+bus -425 ps, table broadcast -220 ps), the event wires registered before the counters
+(R12: -161 ps) and each south-row idle detector fed from the feedthrough valid in the
+row channel (R16: -351.6 ps at global routing); then each station's field registers
+made distinct, because synthesis had merged the eight stations into one (R17, first
+attempt). The misses left in R17 lie in the top's clock tree and repair, not in the RTL
+(below), so no further RTL change is called for. A later change would need a failing
+report of its own and would end the freeze.
 
 Closed:
 - Specification, interface specification and design review (`doc/`), with the clock
-  tree structure, the die as built and the bus plan of every port.
+  tree structure, the die as built, the table stations and the bus plan of every port.
 - Reference model, vectors and the self-checking testbench, written from the
   specification.
-- Full-size RTL of both levels at HEADER_LANES = 2.
+- Full-size RTL of both levels at HEADER_LANES = 2, frozen at `e77faf3`.
 - Designed clock trees at both levels: every clock gate in a root cluster at the clock
   pin and branches balanced in the partition (R05), and at the top a designed tree for
-  the eight partition clock pins, trimmed to 8 ps at the tree stage (R12).
-- Scan chains at both levels and a shift simulation through all 35 chains of the routed
-  top with the routed partition in every instance.
+  the eight partition clock pins that climbs in the column channels, trimmed to 2 ps at
+  the tree stage (R17).
+- Scan chains at both levels (top chains of 1,400, 1,401 and 128 in R17) and a shift
+  simulation through all 35 chains of a routed top with the routed partition in every
+  instance (R12; see the targets table for R17).
 - Partition routed, filled and written to GDS, its hold ECO (`make port-eco`, R14) and
   its hand-off views (`make port-views`: GDS, LEF, Liberty for each corner, netlist,
   SPEF and SDC). Its whole sign-off run ends `SIGNOFF PASS` (R14).
-- Top routed, filled and written to GDS with all eight partitions (R12), LVS and DRC
-  clean in its whole sign-off run.
-- Flat timing of both levels in every mode at both corners (R15), and project checks
-  for SLVT share, utilization, channels, latency on every port, skew at
-  partition-to-partition paths and the idle-to-full power ratio, each shown failing on
-  a bad input.
+- Top routed with 0 DRT violations, filled and written to GDS with all eight partitions
+  on the frozen RTL (R17); its whole sign-off run with `--record` ends `SIGNOFF OPEN`,
+  DRC and LVS clean.
+- Flat timing of both levels in every mode at both corners, and project checks for SLVT
+  share, utilization, channels, latency on every port, skew at partition-to-partition
+  paths and the idle-to-full power ratio, each shown failing on a bad input.
 
 Open (each miss of the top's sign-off run is listed in `signoff/pending`):
-- RTL freeze, which waits for the next top run (above).
-- Top timing (R12): setup -425 ps on the read-data OR bus, the table broadcast and the
-  event lines, which cross the die in one cycle with 840 ps of clock latency at each
-  end; hold -162 ps on the partition inputs fed from the receive pins, which the flow's
-  own report put at -22.7 ps; slew over the limit on 97 to 109 pins of long top nets. The routed tree
-  leaves the south partitions 67 to 193 ps ahead of the north ones (R15), because the
-  router took every north pin's wire round its partition. A trial that climbs in the
-  column channels, delays the top's clock gate ahead of the gate and holds the idle
-  detectors at their pins (R13) cured the gate and `pipe_clk_en` paths at the tree
-  stage, but its idle regions overfilled the north strip (554 overflow), so it is not
-  in the committed flow.
+- Top setup, -128 ps at the slow corner (R17, 118 endpoints): the rows' read-data OR bus
+  from the table stations in the west columns to the table master in the east column.
+  The tree builder's register tree spreads over about 290 ps (698 to 988 ps at the tree
+  stage), latest at the west stations and earliest at the master, and that spread is
+  most of the miss. Next: give the port regions' registers a designed branch, as the
+  partition pins have, or split the register tree by region before balancing.
+- Top hold, -49 ps at the fast corner (269 endpoints) and -0.4 ps at the typical corner
+  (5 endpoints): the aclk branch and the table master's gated branch are delay-buffer
+  chains balanced to the register tree at the slow corner and part from it at the fast
+  one. No hold ECO has been made on the top; the partition's is written for the
+  partition only. The flow's final report on the same database reads -115 ps (fast) and
+  -179 ps (slow), so it is no guide to sign-off's hold here.
+- Slew over the limit on 108 to 119 top pins (worst 0.578 ns, R17).
 - The constant route bit `core_route[10]` has no arc in the partition's view, which
   leaves 8 top endpoints unconstrained and 8 crossings unlisted (pending).
-- `make signoff` has not run end to end from a clean checkout; its stages ran one at a
-  time in this pass.
-- Surviving mutants: partition 18, 98, 101 and 108, top 18, 27 and 97. No test from the
+- `make signoff` from a clean checkout: started on commit `e77faf3` in this pass in a
+  fresh clone; it had rebuilt the partition to its ECO and views and reached the top's
+  global routing when this file was written, and its end is not recorded here.
+- Surviving mutants: partition 18, 98, 101 and 108, top 19, 28 and 97. No test from the
   pins within the specification was found for them: the reset terms 18 (partition) and
-  18 (top) are hidden by the resets that follow them, 98 shows only with a reset pulse
-  shorter than the specification's two cycles, 101 is masked by the data qualifier,
-  top 27 needs 2^42 events and top 97 is equivalent at the pins. 108 (the reset term
-  of the registered `tbl_err`) could be caught by a bench at the partition level, which
-  the configuration does not have.
+  19 (top, the partition's `rewrite_valid`) are hidden by the resets that follow them,
+  98 shows only with a reset pulse shorter than the specification's two cycles, 101 is
+  masked by the data qualifier, top 28 needs 2^42 events and top 97 is equivalent at
+  the pins (the master's fields are stable for two cycles before an access starts). 108
+  (the reset term of the registered `tbl_err`) could be caught by a bench at the
+  partition level, which the configuration does not have.
 
 ## Tools
 
