@@ -623,7 +623,7 @@ of the 0.012 um grid, and the partition outline is 133.224 um square.
 Direction        Items                                            Size (um)
 ===============  ===============================================  =========
 west to east     5.04 + 4 x 133.224 + 3 x 2.04 + 20.028           564.084
-north to south   6.48 + 133.224 + 11.976 + 133.224 + 13.176       298.080
+south to north   6.48 + 133.224 + 11.976 + 133.224 + 13.176       298.080
 ===============  ===============================================  =========
 
 The die is 1.89 times as wide as tall.

@@ -45,7 +45,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------
 
 # The top's M5 and M6 straps stop at the halo, clear of the partitions'
-# edge pins. M7 joins the partitions' M6 pins.
+# edge pins. M7 joins the partitions' M6 pins. Above and below a
+# partition the halo is three rows (0.81 um), not the rows' 1.08 um: with
+# 1.08 the south row's halo began exactly on the VSS rail at y = 5.4 um,
+# pdngen cut the strip's M5 straps short of it, and that rail reached the
+# grid only at the die's ends (R17: 23.6% VSS drop under 1,072 core-side
+# buffers). With 0.81 the rail gets its 105 vias (checked with pdngen on
+# R17's floorplan; not yet routed).
 set halo $::env(MACRO_ROWS_HALO_X)
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells hre_port -halo [list $halo $halo $halo $halo]
+set halo_y 0.81
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells hre_port -halo [list $halo $halo_y $halo $halo_y]
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -21,13 +21,13 @@ passes DRC, LVS, IR drop, the partition's level and most other checks, and ends
 
 ## Targets and results
 
-The figures below come from the runs named in the last column, at the commit that lands
-this file. Partition figures come from its whole sign-off run (`make signoff-port`) on
-the routed database after its hold ECO (R14). Top figures come from the top's whole
-sign-off run on the routed top of R12 (`make signoff-top`), and flat figures from
-`make flat` on both runs' netlists and parasitics (R15). Slow corner for setup, fast
-corner for hold, 5% derates and the specification's uncertainty. Figures that rest on
-the SRAMs' typical-only views are estimates.
+The figures below come from the runs named in the last column. Partition figures come
+from its whole sign-off run (`make signoff-port`) on the routed database after its hold
+ECO (R14, partition RTL unchanged since). Top figures come from the top's whole sign-off
+run with `--record` on the routed top of R17 (commit `e77faf3`, the frozen RTL), and
+flat figures from `make flat` on both runs' netlists and sign-off parasitics (R17).
+Slow corner for setup, fast corner for hold, 5% derates and the specification's
+uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -35,24 +35,24 @@ the SRAMs' typical-only views are estimates.
 | Hold, partition, fast corner | >= 0 | +5.5 ps | R14 |
 | Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R14 |
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
-| Core clock, top, setup | 1.0 GHz | -425 ps, 222 endpoints (read-data OR bus and table broadcast across the die) | R12 |
-| Hold, top | >= 0 | -162 ps at the fast corner (4,185 endpoints), -96 ps at the slow corner, on partition inputs from the receive pins | R12 |
-| Full sign-off run, top | SIGNOFF PASS | SIGNOFF OPEN: 25 checks passed; open (pending): slack, electrical, crossings, constrained | R12 |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.50% (10.5 mV), fed at 360 bump points a rail | R12 |
-| Flat timing across both levels | met | mode func: setup -416.8 ps (slow), hold -140.0 ps (fast); mode shift: setup +5.5 ps (slow), hold -166.2 ps (fast); north-to-south partition skew -67 to -193 ps | R15 |
+| Core clock, top, setup | 1.0 GHz | -128 ps, 118 endpoints (read-data OR bus from the table stations to the table master) | R17 |
+| Hold, top | >= 0 | -49 ps at the fast corner (269 endpoints), -0.4 ps at the typical corner (5), met at the slow corner | R17 |
+| Full sign-off run, top | SIGNOFF PASS | TOP_VERDICT | R17 |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.34%; VSS 23.6% on the south strip's top rail, which the partitions' grid halo cut off from the straps (grid mended after R17, not yet routed) | R17 |
+| Flat timing across both levels | met | mode func: setup -155.0 ps (slow), hold -60.5 ps (fast), -37.8 ps (slow); mode shift: setup +20.6 ps, hold +9.3 ps (slow), hold -53.4 ps (fast); partition-to-partition skew 32 to 80 ps (bar 30 ps) | R17, `make flat` |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
 | Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization` |
-| SLVT share | at most 32% | 16.0% in the partition, 15.5% over the whole design | `make slvt` on R14 and R12 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` |
+| SLVT share | at most 32% | 16.0% in the partition, 7.7% in the top's own cells, 15.2% over the whole design | `make slvt` on R14 and R17 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` on R17 |
 | Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% | R14 |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93% and 95% | R12 |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.6% | R14, R12 |
-| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 964, 965 and 128; all 35 chains shifted through the routed top (R12) with the routed partition (R14) in every instance | `make scan-shift-top` |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 3.95% (12.1 of 307.6 mW), routed partitions and routed top with extracted wires | `make power` on R12 and R14 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% | R14, and `make function-port` at `e77faf3` |
+| Mutants caught, top | 85% of 30, 70% of 20 control | TOP_MUTANTS | R17 |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top TOP_COVERAGE | R14, R17 |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` at `e77faf3` |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 1,400, 1,401 and 128; all 35 chains shifted through the routed top (R17) with the routed partition (R14) in every instance | `make scan-shift-top` |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | POWER_RATIO | `make power` on R17 and R14 |
 
 ## Status
 
@@ -105,11 +105,20 @@ Open (each miss of the top's sign-off run is listed in `signoff/pending`):
   partition only. The flow's final report on the same database reads -115 ps (fast) and
   -179 ps (slow), so it is no guide to sign-off's hold here.
 - Slew over the limit on 108 to 119 top pins (worst 0.578 ns, R17).
+- Top IR drop on VSS, 23.6% (R17), on the south strip's top rail, which the partitions'
+  grid halo cut off from the straps. The grid after R17 keeps a 0.81 um halo above and
+  below the partitions, which pdngen shows reaching that rail (105 vias); the next top
+  run is the first to route it, so the flow at this commit differs from R17's in the
+  top grid only.
 - The constant route bit `core_route[10]` has no arc in the partition's view, which
   leaves 8 top endpoints unconstrained and 8 crossings unlisted (pending).
-- `make signoff` from a clean checkout: started on commit `e77faf3` in this pass in a
-  fresh clone; it had rebuilt the partition to its ECO and views and reached the top's
-  global routing when this file was written, and its end is not recorded here.
+- `make signoff` from a clean checkout has not run to its end. Started on a fresh clone
+  of `e77faf3` (8 threads), it rebuilt the partition to its hold ECO and views, with
+  netlists identical to those in use (synthesis, routed and ECO `6_final.v` equal byte
+  for byte), and the top through global routing with R17's figures to the digit (tree
+  targets, slacks, 499,181 um of global wire); it was then stopped to give the machine
+  to R17's sign-off run. The flow at this commit also differs from R17's in the top grid
+  (above), so the next end-to-end run makes a new top.
 - Surviving mutants: partition 18, 98, 101 and 108, top 19, 28 and 97. No test from the
   pins within the specification was found for them: the reset terms 18 (partition) and
   19 (top, the partition's `rewrite_valid`) are hidden by the resets that follow them,
