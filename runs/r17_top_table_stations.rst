@@ -64,7 +64,52 @@ event registers) 781.0 to 987.9 ps, latest at the west end, and the aclk registe
 to 859.3 ps. The balance script aligns each branch's mean (848.1 ps for the registers)
 and leaves the spread inside a branch as the tree builder made it.
 
-SIGNOFF_TABLE
+The top's whole sign-off run with ``--record`` gave the results in the following table.
+It was run twice on the same database. The first run ended ``SIGNOFF FAIL``: its clocks
+check had no pending row yet, and its levels check found the partition's PASS report
+older than two top RTL files that the partition's bench reads (``hre_counters.sv`` and
+``kenton_hre.sv``). The partition's whole run was then made again at this commit
+(``make signoff-port``) beside the second top run, and rows were added for the clock
+misses.
+
+===========  ======  ==================================================================
+Check        Result  Figures or cause
+===========  ======  ==================================================================
+drc          PASS    0 violations
+lvs          PASS    no short and no open; the partition traced to its pins
+routing      PASS
+macros       PASS    the partition's LEF equals the one that the layout used
+levels       FAIL    read ``build/signoff/hre_port_eco/report.json``, a PARTIAL report
+                     left in the build folder by an earlier trial configuration, in
+                     place of the partition's whole run, which ended SIGNOFF PASS at
+                     this commit; that folder was removed after the run
+power        PASS
+ir           OPEN    VDD 1.34% (9.4 mV); VSS 23.6% (165 mV) on the south strip's top
+                     rail, limit 2.0%
+bench,       PASS    lines 99.8%, branches 98.7%, mutants 93.3% and 95% (control)
+coverage,
+mutants,
+gatesim
+clocks       OPEN    port registers up to 138 ps from the mean at the slow corner (51 of
+                     72 over 50 ps, the idle detectors' registers); clock slew 218 ps
+                     on 2 register pins at the typical corner
+slack        OPEN    setup -127.9 ps (118 endpoints, 5.538 ns in all); hold -49.0 ps at
+                     the fast corner (269 endpoints) and -0.4 ps at the typical corner
+                     (5); slow-corner hold and every output budget met
+electrical   OPEN    108 to 119 pins over the 0.32 ns slew limit, worst 0.578 ns
+crossings    OPEN    the constant route bit, as before
+constrained  OPEN    8 endpoints of the constant route bit
+===========  ======  ==================================================================
+
+The remaining checks (placement, size, structure, equiv, grid, parasitics, corners,
+exceptions, sdc, rtl, goals) pass. The second run ends as follows: every miss but
+levels is on the pending list, and levels failed on a stale report outside the
+repository, which a clean checkout does not have. The run was not repeated in this
+pass.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kenton_hre (not signed off): 22 passed; failed: levels; open: crossings, ir, slack, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
 
 3 Cause
 =======

@@ -28,7 +28,7 @@ R14    hre_port, hold ECO            sign-off      +7.8      0            +5.5  
 R15    both levels, flat             flat timing   -416.8    -39,113      -140.0    --        --     --
 R16    kenton_hre, idle regions      global route  -351.6    -19,692      +2.1 (4)  0         --     168,140 die
 R17    kenton_hre, table stations    routing       -40.8     -661         -115 (2)  0         0      168,140 die
-R17    kenton_hre, table stations    sign-off      SO_SETUP  SO_TNS       SO_HOLD   --        SO_DRC 168,140 die
+R17    kenton_hre, table stations    sign-off      -127.9    -5,538       -49.0     --        0      168,140 die
 R17    both levels, flat             flat timing   -155.0    -5,604       -60.5     --        --     --
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 

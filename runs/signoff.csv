@@ -1,40 +1,40 @@
 name,figure,value
-hre_port,bench_busy_end_ns,6030.5
-hre_port,bench_busy_start_ns,5658.5
-hre_port,bench_idle_end_ns,7277
-hre_port,bench_idle_start_ns,7027
+hre_port,bench_busy_end_ns,6542.5
+hre_port,bench_busy_start_ns,6170.5
+hre_port,bench_idle_end_ns,7789
+hre_port,bench_idle_start_ns,7539
 hre_port,bench_latency_cycles,10
 hre_port,bench_latency_spread_cycles,0
 hre_port,bench_line_rate_pct,100
-hre_port,cell_area_um2,5385.76
+hre_port,cell_area_um2,5386.23
 hre_port,core_area_um2,17162
 hre_port,die_area_um2,17748.6
 hre_port,excepted_endpoints,0
 hre_port,exceptions,2
-hre_port,hold_slack_ns,-0.004775
+hre_port,hold_slack_ns,0.005521
 hre_port,period_ns,1
-hre_port,power_mw,21.092
+hre_port,power_mw,20.8675
 hre_port,setup_slack_ns,0.007835
 hre_port,synth_cells,27017
 hre_port,timed_endpoints,27560
-hre_port,wire_length_um,353282
-kenton_hre,bench_busy_end_ns,6030.5
-kenton_hre,bench_busy_start_ns,5658.5
-kenton_hre,bench_idle_end_ns,7277
-kenton_hre,bench_idle_start_ns,7027
+hre_port,wire_length_um,353291
+kenton_hre,bench_busy_end_ns,6542.5
+kenton_hre,bench_busy_start_ns,6170.5
+kenton_hre,bench_idle_end_ns,7789
+kenton_hre,bench_idle_start_ns,7539
 kenton_hre,bench_latency_cycles,10
 kenton_hre,bench_latency_spread_cycles,0
 kenton_hre,bench_line_rate_pct,100
-kenton_hre,cell_area_um2,2907.66
+kenton_hre,cell_area_um2,3505.03
 kenton_hre,core_area_um2,166285
 kenton_hre,die_area_um2,168142
 kenton_hre,excepted_endpoints,8
 kenton_hre,exceptions,4
-kenton_hre,hold_slack_ns,-0.162264
+kenton_hre,hold_slack_ns,-0.04896
 kenton_hre,max_delays_ns,1
 kenton_hre,period_ns,1
-kenton_hre,power_mw,174.317
-kenton_hre,setup_slack_ns,-0.425362
-kenton_hre,synth_cells,12113
-kenton_hre,timed_endpoints,35242
-kenton_hre,wire_length_um,420071
+kenton_hre,power_mw,177.707
+kenton_hre,setup_slack_ns,-0.12788
+kenton_hre,synth_cells,14412
+kenton_hre,timed_endpoints,38730
+kenton_hre,wire_length_um,447111

@@ -12,18 +12,21 @@ idle detection.
 ![Routed top level with all eight partitions, run R17](runs/images/kenton_hre_6_final_r17_small.png)
 
 The design is **not signed off**. The partition `hre_port` is signed off: its whole
-sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` with 29
-checks passed (R14). The top `kenton_hre` is routed with 0 DRT violations and written
-to GDS with all eight partitions on the frozen RTL (R17), and its whole sign-off run
-passes DRC, LVS, IR drop, the partition's level and most other checks, and ends
-`SIGNOFF OPEN`: slack, slew, crossings and unconstrained endpoints miss, each listed in
-`signoff/pending`. The RTL is frozen at commit `e77faf3` (see Status).
+sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` (R14, run
+again on the frozen RTL). The top `kenton_hre` is routed with 0 DRT violations and written
+to GDS with all eight partitions on the frozen RTL (R17). Its whole sign-off run passes
+22 checks, DRC and LVS among them; slack, clock skew, slew, VSS IR drop, crossings and
+unconstrained endpoints miss, each listed in `signoff/pending`, and the levels check
+failed on a stale partition report left in the build folder, so the run ends
+`SIGNOFF FAIL` (R17). The RTL is frozen at commit `e77faf3` (see Status).
 
 ## Targets and results
 
 The figures below come from the runs named in the last column. Partition figures come
-from its whole sign-off run (`make signoff-port`) on the routed database after its hold
-ECO (R14, partition RTL unchanged since). Top figures come from the top's whole sign-off
+from its whole sign-off run on the routed database after its hold ECO (R14), made again
+with `--record` at the frozen RTL, because the partition's bench reads two top RTL files
+that changed (same slacks, IR and mutants; the bench's recorded times moved by 512 ns,
+since table writes now pass the stations). Top figures come from the top's whole sign-off
 run with `--record` on the routed top of R17 (commit `e77faf3`, the frozen RTL), and
 flat figures from `make flat` on both runs' netlists and sign-off parasitics (R17).
 Slow corner for setup, fast corner for hold, 5% derates and the specification's
@@ -33,11 +36,11 @@ uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 |---|---|---|---|
 | Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R14 |
 | Hold, partition, fast corner | >= 0 | +5.5 ps | R14 |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R14 |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (record not applicable under `--record`) | R14, run again at `e77faf3` |
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
 | Core clock, top, setup | 1.0 GHz | -128 ps, 118 endpoints (read-data OR bus from the table stations to the table master) | R17 |
 | Hold, top | >= 0 | -49 ps at the fast corner (269 endpoints), -0.4 ps at the typical corner (5), met at the slow corner | R17 |
-| Full sign-off run, top | SIGNOFF PASS | TOP_VERDICT | R17 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; open (pending): slack, clocks, electrical, ir, crossings, constrained; failed: levels, on a stale partition report in the build folder (not a design miss; folder removed, run not repeated) | R17 |
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.34%; VSS 23.6% on the south strip's top rail, which the partitions' grid halo cut off from the straps (grid mended after R17, not yet routed) | R17 |
 | Flat timing across both levels | met | mode func: setup -155.0 ps (slow), hold -60.5 ps (fast), -37.8 ps (slow); mode shift: setup +20.6 ps, hold +9.3 ps (slow), hold -53.4 ps (fast); partition-to-partition skew 32 to 80 ps (bar 30 ps) | R17, `make flat` |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
@@ -48,11 +51,11 @@ uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 | Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` on R17 |
 | Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% | R14, and `make function-port` at `e77faf3` |
-| Mutants caught, top | 85% of 30, 70% of 20 control | TOP_MUTANTS | R17 |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top TOP_COVERAGE | R14, R17 |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3% and 95% | R17 |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R14, R17 |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate` at `e77faf3` |
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 1,400, 1,401 and 128; all 35 chains shifted through the routed top (R17) with the routed partition (R14) in every instance | `make scan-shift-top` |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | POWER_RATIO | `make power` on R17 and R14 |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 4.87% (15.1 of 310.5 mW), routed partitions and routed top with extracted wires; R12 read 3.95% before the stations | `make power` on R17 and R14 |
 
 ## Status
 
@@ -85,8 +88,10 @@ Closed:
   its hand-off views (`make port-views`: GDS, LEF, Liberty for each corner, netlist,
   SPEF and SDC). Its whole sign-off run ends `SIGNOFF PASS` (R14).
 - Top routed with 0 DRT violations, filled and written to GDS with all eight partitions
-  on the frozen RTL (R17); its whole sign-off run with `--record` ends `SIGNOFF OPEN`,
-  DRC and LVS clean.
+  on the frozen RTL (R17); its whole sign-off run with `--record` is DRC and LVS clean
+  and ends `SIGNOFF FAIL` only through the levels check, which read a stale PARTIAL
+  partition report left in the build folder by an earlier trial (removed since; the run
+  was not repeated). Every other miss is pending.
 - Flat timing of both levels in every mode at both corners, and project checks for SLVT
   share, utilization, channels, latency on every port, skew at partition-to-partition
   paths and the idle-to-full power ratio, each shown failing on a bad input.
@@ -104,6 +109,10 @@ Open (each miss of the top's sign-off run is listed in `signoff/pending`):
   one. No hold ECO has been made on the top; the partition's is written for the
   partition only. The flow's final report on the same database reads -115 ps (fast) and
   -179 ps (slow), so it is no guide to sign-off's hold here.
+- Skew at the top's port registers: the idle detectors' registers, which capture the
+  receive valid pins, lie up to 138 ps from the registers' mean arrival (51 of 72 over
+  the 50 ps bar, R17), and 2 register clock pins have 218 ps of clock slew; both come
+  from the same register tree (R12, with the detectors in the east column, had 6 ps).
 - Slew over the limit on 108 to 119 top pins (worst 0.578 ns, R17).
 - Top IR drop on VSS, 23.6% (R17), on the south strip's top rail, which the partitions'
   grid halo cut off from the straps. The grid after R17 keeps a 0.81 um halo above and
