@@ -127,7 +127,12 @@ Open (each miss of the top's sign-off run is listed in `signoff/pending`):
   for byte), and the top through global routing with R17's figures to the digit (tree
   targets, slacks, 499,181 um of global wire); it was then stopped to give the machine
   to R17's sign-off run. The flow at this commit also differs from R17's in the top grid
-  (above), so the next end-to-end run makes a new top.
+  (above), so the next end-to-end run makes a new top. A second run, `make signoff` on a
+  fresh clone of `14f62bb` (8 threads, an empty build folder on a new machine), repeated
+  the partition's global routing to the figure (0 overflow, 406,176 um, as in R07) and
+  was in the partition's detailed routing at the last commit; it had not reached the
+  top. R17's databases are not in the build folder of that machine, so R17's sign-off
+  run was not repeated and its record stands as made.
 - Surviving mutants: partition 18, 98, 101 and 108, top 19, 28 and 97. No test from the
   pins within the specification was found for them: the reset terms 18 (partition) and
   19 (top, the partition's `rewrite_valid`) are hidden by the resets that follow them,
