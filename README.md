@@ -41,7 +41,7 @@ uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 | Core clock, top, setup | 1.0 GHz | -128 ps, 118 endpoints (read-data OR bus from the table stations to the table master) | R17 |
 | Hold, top | >= 0 | -49 ps at the fast corner (269 endpoints), -0.4 ps at the typical corner (5), met at the slow corner | R17 |
 | Full sign-off run, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks passed; open (pending): slack, clocks, electrical, ir, crossings, constrained; failed: levels, on a stale partition report in the build folder (not a design miss; folder removed, run not repeated) | R17 |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.34%; VSS 23.6% on the south strip's top rail, which the partitions' grid halo cut off from the straps (grid mended after R17, not yet routed) | R17 |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | R17: VDD 1.34%; VSS 23.6% on the south strip's top rail, which the partitions' grid halo cut off from the straps. R18 (grid mended, clean `make signoff` at `14f62bb`): VDD 1.33%, VSS 1.49% | R17 |
 | Flat timing across both levels | met | mode func: setup -155.0 ps (slow), hold -60.5 ps (fast), -37.8 ps (slow); mode shift: setup +20.6 ps, hold +9.3 ps (slow), hold -53.4 ps (fast); partition-to-partition skew 32 to 80 ps (bar 30 ps) | R17, `make flat` |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
@@ -129,10 +129,16 @@ Open (each miss of the top's sign-off run is listed in `signoff/pending`):
   to R17's sign-off run. The flow at this commit also differs from R17's in the top grid
   (above), so the next end-to-end run makes a new top. A second run, `make signoff` on a
   fresh clone of `14f62bb` (8 threads, an empty build folder on a new machine), repeated
-  the partition's global routing to the figure (0 overflow, 406,176 um, as in R07) and
-  was in the partition's detailed routing at the last commit; it had not reached the
-  top. R17's databases are not in the build folder of that machine, so R17's sign-off
-  run was not repeated and its record stands as made.
+  the partition's global routing to the figure (0 overflow, 406,176 um, as in R07), whose
+  whole sign-off run again ended `SIGNOFF PASS` (29 checks), and routed the top with the
+  grid halo (R18). R18's top sign-off run in it gives IR drop 1.33% on VDD and 1.49% on
+  VSS (the south strip's rail is mended; its pending row is removed, which is why that
+  run ended `SIGNOFF FAIL` on `ir`: the row had nothing left to hold), setup -130.5 ps
+  (121 endpoints, the same OR bus), hold -54.8 ps at the fast corner (270 endpoints) and
+  -3.5 ps at the typical corner, slew on 137 to 148 pins, and the same clock skew and
+  clock slew as R17; DRC was still running and the project checks had not run when this
+  was written. R17's databases are not in that machine's build folder, so R17's own run
+  was not repeated and its record stands as made.
 - Surviving mutants: partition 18, 98, 101 and 108, top 19, 28 and 97. No test from the
   pins within the specification was found for them: the reset terms 18 (partition) and
   19 (top, the partition's `rewrite_valid`) are hidden by the resets that follow them,
