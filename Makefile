@@ -182,6 +182,7 @@ final-checks:
 	$(MAKE) --no-print-directory -k flat || status=1; \
 	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb \
 	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory channel-wires || status=1; \
 	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb \
 	    SCAN_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
@@ -231,6 +232,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 scan-shift-case
 	$(MAKE) --no-print-directory -j1 early-port
 	$(MAKE) --no-print-directory -j1 port-abstract
+	$(MAKE) --no-print-directory -j1 channel-wires-case
 	$(MAKE) --no-print-directory -j1 slvt TARGETS_TOP_DB=
 	$(MAKE) --no-print-directory -j1 slvt-case
 	$(MAKE) --no-print-directory -j1 utilization

@@ -17,6 +17,7 @@
     "rtl/hre_axi_slave.sv",
     "rtl/hre_csr.sv",
     "rtl/hre_table_master.sv",
+    "rtl/hre_table_row.sv",
     "rtl/hre_table_station.sv",
     "rtl/hre_counters.sv",
     "rtl/hre_idle.sv",

@@ -17,8 +17,8 @@ Kenton-HRE interface specification carries every fix.
 ========
 
 The result is given in the following table. Rows R1 to R13 are the findings on the
-plan, rows L1 to L3 the cases found later, and rows D1 to D3 the deliberate differences
-from the plan. Test names are runs of the testbench, and the other entries are
+plan, rows L1 to L3 the cases found later, and rows D1 to D5 the deliberate differences
+from the plan, D4 and D5 made after the RTL freeze. Test names are runs of the testbench, and the other entries are
 physical runs recorded in runs/.
 
 ===  ========================================  ========  ========================================  ===========================
@@ -97,4 +97,17 @@ D3   With the result registered, splitting     serious   The fold is two fixed m
      the 13-level serial CRC fold would take             in parallel, about seven XOR levels in    partition
      one lane to 14 cycles, over the limit               one stage.
      of 13.
+D4   The table broadcast net and the read-     serious   A row stage for each partition row in     table, axi_reset,
+     data OR gates served stations of both               the east column at its band registers     core_reset, R21
+     rows, so their wires crossed between                the row's broadcast and its response,
+     the north strip and the row channel                 and the row's read data is ORed along
+     through the 2 um column channels, 140               its band. Two cycles more per access,
+     to 190 um with no repeater: setup -130              no change of outcome.
+     to -140 ps at the slow corner (R19,
+     R20).
+D5   ``core_route[10]`` of each partition is   minor     The top ties bit 10 at each core pin and  workload, R21
+     constant by design, and its timing                  at the south partitions' ``ft_in[524]``,
+     view has no arc for it, so sign-off                 and leaves the partitions' pins for it
+     found eight unconstrained core pins and             unloaded. The partition is unchanged.
+     eight unlisted crossings (R18, R20).
 ===  ========================================  ========  ========================================  ===========================

@@ -102,11 +102,22 @@ Feedthrough bit i is core bus bit i (``core_data`` 0 to 511, ``core_valid`` 512,
 bus, bits 0 to 513 hold ``rx_data``, ``rx_valid`` and ``rx_start`` in the same places
 and bits 557 to 514 are tied to 0 at the top.
 
+``core_route[10]``, the OVERRUN bit of slot position 0, is 0 by design, since the first
+header of a beat is never overrun. The partition drives it as a constant, and its timing
+view has no arc for it. The top leaves that pin and ``ft_out[524]``, which would carry
+it, unloaded, ties ``ft_in[524]`` of each south partition to 0, and ties bit 10 of every
+``coreN_route`` at the die pin (section 5).
+
+Between the table master and a partition the request passes two registers, the row
+stage of its partition row in the east column and the table station beside its pins,
+and the response passes the same two on its way back.
+
 The table master holds ``tbl_write``, ``tbl_sel``, ``tbl_addr``, ``tbl_wdata``,
 ``tbl_wstrb`` and ``tbl_limit`` stable and ``tbl_req`` high until ``tbl_ack``, then drops
 ``tbl_req``. The partition takes no new access until ``tbl_req`` has been low for a
 cycle. ``tbl_rdata`` is zero except in the ``tbl_ack`` cycle, so the top ORs the buses of
-all partitions, and ``tbl_err`` is only high with ``tbl_ack``.
+the four partitions of a row along its band, west to east, before the row stage, and
+ORs the two rows in the master; ``tbl_err`` is only high with ``tbl_ack``.
 
 4 Receive interface
 ===================
@@ -139,6 +150,10 @@ While ``coreN_valid`` = 0, ``coreN_start`` is 0 and every route valid bit
 (``coreN_route`` bits 0, 11, 22 and 33) is 0. The other bits of ``coreN_data`` and
 ``coreN_route`` are undefined then. Discarded flits leave no beat, and ``coreN_valid``
 stays 0 during a core reset (section 11).
+
+Bit 10 of ``coreN_route``, the OVERRUN code bit of slot position 0, is always 0, because
+the first header of a beat is never overrun. The die keeps the 44-bit field, and the top
+drives that bit from a tie cell at each of the eight pins.
 
 6 Register map
 ==============

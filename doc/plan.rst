@@ -40,6 +40,8 @@ kenton_hre          top        clk, aclk  partitions, die pins, read-data OR bus
 hre_axi_slave       top        aclk       AXI4-Lite slave, one transfer at a time
 hre_csr             top        aclk       global registers, handshake to the table master
 hre_table_master    top        clk        table, CONTROL and counter access
+hre_table_row       top        clk        one per partition row, table-path registers in
+                                         the east column at the row's band
 hre_table_station   top        clk        one per port, table-port registers at its pins
 hre_counters        top        clk        one per port, 48-bit flit and status counters
 hre_idle            top        clk        one per port, receive idle detector
@@ -361,6 +363,21 @@ station cycles add latency and change no outcome: the partition's wait count and
 are its own, and the master drops the request only after the delayed acknowledge.
 The stations were added after the first routed top (R12), whose sign-off run showed
 the read-data bus at -425 ps and the broadcast at -220 ps at the slow corner.
+
+Each partition row also has a row stage, ``hre_table_row``, in the east column at its
+own band: the north row's at the north strip and the south row's at the row channel. It
+registers the broadcast fields and the four requests of its row on the way out, and the
+row's acknowledges, errors and read data on the way back. The read data of the row's four
+stations is ORed along the band, west to east, ahead of the row stage, and the master
+ORs the two rows' registered read data. No table net then joins the north strip and the
+row channel: every table wire runs along one band, where repeaters can stand, and the
+two bands meet only in the east column, which has rows from the south strip to the north
+strip. Before the row stages, the broadcast net and the OR gates served stations of both
+rows, and their wires crossed between the bands through the 2 um column channels, 140
+to 190 um with no repeater and 164 to 205 ps each: the top's setup missed by 130 to 140
+ps on these paths in R19 and R20. The row stages add one cycle each way, which changes
+no outcome for the reason above, and the AXI, table and reset tests of the testbench
+pass unchanged with them.
 
 8 Clocks, resets and clock gating
 =================================
@@ -725,10 +742,12 @@ core(2c)       558   u_port(2c), row channel, u_port(2c+1)       M5, M6    F1 in
                      ``ft_in`` to ``ft_out``, south strip                  u_port(2c+1)
                      buffer, die pin
 core(2c+1)     558   u_port(2c+1), south strip buffer, die pin   M5        none          0
-table access   67    east column along each row, broadcast to    M4, M6    table         1
-                     each partition's table station                        station
-read data      34    table station beside each partition, OR     M4, M6    table         1
-                     gates, one bus for each row                           station
+table access   67    east column, row stage of each row, along   M4, M6    row stage,    2
+                     its band to each partition's table station            table
+                                                                           station
+read data      34    table station beside each partition, OR     M4, M6    table         2
+                     gates along the band, row stage in the                station,
+                     east column                                           row stage
 events         9     partition pins to the counters' event       M4, M6    event         1
                      register beside them                                  register
 per partition  18    ``tbl_req``, ``pipe_clk_en``, events, scan  M4, M6    none          0

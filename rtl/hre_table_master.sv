@@ -28,7 +28,7 @@ module hre_table_master (
   output logic [15:0]        tbl_limit,
   input  logic [7:0]         tbl_ack,
   input  logic [7:0]         tbl_err,
-  input  logic [7:0][31:0]   tbl_rdata,
+  input  logic [1:0][31:0]   row_rdata,      // read data of each row, north row first
 
   // Counters
   output logic [7:0]         counter_read,
@@ -168,9 +168,9 @@ module hre_table_master (
     end
   end
 
-  // Response OR bus, one row of partitions each
-  assign north_read_data = tbl_rdata[0] | tbl_rdata[2] | tbl_rdata[4] | tbl_rdata[6];
-  assign south_read_data = tbl_rdata[1] | tbl_rdata[3] | tbl_rdata[5] | tbl_rdata[7];
+  // Response: each row's read data, ORed along its band before the row's stage
+  assign north_read_data = row_rdata[0];
+  assign south_read_data = row_rdata[1];
   assign table_read_data = north_read_data | south_read_data;
   assign table_error     = |(tbl_ack & tbl_err);
 

@@ -129,7 +129,19 @@ module kenton_hre (
   logic [15:0]             master_tbl_limit;
   logic [PORTS-1:0]        master_tbl_ack;
   logic [PORTS-1:0]        master_tbl_err;
-  logic [PORTS-1:0][31:0]  master_tbl_rdata;
+  logic [1:0][31:0]        master_row_rdata;
+
+  // Between the row stages and the stations, one set for each row
+  logic [PORTS-1:0]        station_req;
+  logic [1:0]              station_write;
+  logic [1:0][1:0]         station_sel;
+  logic [1:0][9:0]         station_addr;
+  logic [1:0][31:0]        station_wdata;
+  logic [1:0][3:0]         station_wstrb;
+  logic [1:0][15:0]        station_limit;
+  logic [PORTS-1:0]        station_ack;
+  logic [PORTS-1:0]        station_err;
+  logic [PORTS-1:0][31:0]  station_rdata;
 
   logic [PORTS-1:0]        tbl_req;
   logic [PORTS-1:0]        tbl_write;
@@ -251,6 +263,11 @@ module kenton_hre (
 
   // The north partition carries the south port's receive bus in its feedthrough, and the
   // south partition carries the north port's core bus, so every port passes one F1 station.
+  //
+  // Bit 10 of each route field, the OVERRUN bit of slot position 0, is 0 by design: the
+  // first header of a beat is never overrun. Each partition drives it as a constant, for
+  // which its timing view has no arc, so the top ties the bit at each core pin and at the
+  // south partition's feedthrough input, and leaves the partitions' pins for it unloaded.
   for (genvar column = 0; column < COLUMNS; column++) begin : g_column
     localparam int NORTH = 2 * column;
     localparam int SOUTH = 2 * column + 1;
@@ -265,7 +282,9 @@ module kenton_hre (
     assign partition_rx_data[SOUTH]  = partition_ft_out[NORTH][511:0];
     assign partition_rx_valid[SOUTH] = partition_ft_out[NORTH][512];
     assign partition_rx_start[SOUTH] = partition_ft_out[NORTH][513];
-    assign partition_ft_in[SOUTH]    = {partition_core_route[NORTH],
+    assign partition_ft_in[SOUTH]    = {partition_core_route[NORTH][43:11],
+                                        1'b0,
+                                        partition_core_route[NORTH][9:0],
                                         partition_core_start[NORTH],
                                         partition_core_valid[NORTH],
                                         partition_core_data[NORTH]};
@@ -274,11 +293,11 @@ module kenton_hre (
     assign core_data[NORTH]  = partition_ft_out[SOUTH][511:0];
     assign core_valid[NORTH] = partition_ft_out[SOUTH][512];
     assign core_start[NORTH] = partition_ft_out[SOUTH][513];
-    assign core_route[NORTH] = partition_ft_out[SOUTH][557:514];
+    assign core_route[NORTH] = {partition_ft_out[SOUTH][557:525], 1'b0, partition_ft_out[SOUTH][523:514]};
     assign core_data[SOUTH]  = partition_core_data[SOUTH];
     assign core_valid[SOUTH] = partition_core_valid[SOUTH];
     assign core_start[SOUTH] = partition_core_start[SOUTH];
-    assign core_route[SOUTH] = partition_core_route[SOUTH];
+    assign core_route[SOUTH] = {partition_core_route[SOUTH][43:11], 1'b0, partition_core_route[SOUTH][9:0]};
   end
 
   // ---------------------------------------------------------------------------------------
@@ -518,23 +537,74 @@ module kenton_hre (
   );
 
   // ---------------------------------------------------------------------------------------
-  // Table stations, one beside each partition's table pins
+  // Table row stages, and a station beside each partition's table pins
   // ---------------------------------------------------------------------------------------
+
+  // The row stages sit in the east column, the north row's at the north
+  // strip and the south row's at the row channel. Row 0 holds the north
+  // partitions (even ports), row 1 the south ones (odd ports), each west to
+  // east.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic [COLUMNS-1:0]        row_req;
+    logic [COLUMNS-1:0]        row_ack;
+    logic [COLUMNS-1:0]        row_err;
+    logic [COLUMNS-1:0]        row_station_req;
+    logic [COLUMNS-1:0]        row_station_ack;
+    logic [COLUMNS-1:0]        row_station_err;
+    logic [COLUMNS-1:0][31:0]  row_station_rdata;
+
+    for (genvar column = 0; column < COLUMNS; column++) begin : g_column
+      assign row_req[column]                   = master_tbl_req[2 * column + row];
+      assign master_tbl_ack[2 * column + row]  = row_ack[column];
+      assign master_tbl_err[2 * column + row]  = row_err[column];
+      assign station_req[2 * column + row]     = row_station_req[column];
+      assign row_station_ack[column]           = station_ack[2 * column + row];
+      assign row_station_err[column]           = station_err[2 * column + row];
+      assign row_station_rdata[column]         = station_rdata[2 * column + row];
+    end
+
+    hre_table_row #(
+      .ROW_PORTS (COLUMNS)
+    ) u_row (
+      .clk           (clk),
+      .core_reset_n  (core_reset_n),
+      .master_req    (row_req),
+      .master_write  (master_tbl_write),
+      .master_sel    (master_tbl_sel),
+      .master_addr   (master_tbl_addr),
+      .master_wdata  (master_tbl_wdata),
+      .master_wstrb  (master_tbl_wstrb),
+      .master_limit  (master_tbl_limit),
+      .master_ack    (row_ack),
+      .master_err    (row_err),
+      .master_rdata  (master_row_rdata[row]),
+      .station_req   (row_station_req),
+      .station_write (station_write[row]),
+      .station_sel   (station_sel[row]),
+      .station_addr  (station_addr[row]),
+      .station_wdata (station_wdata[row]),
+      .station_wstrb (station_wstrb[row]),
+      .station_limit (station_limit[row]),
+      .station_ack   (row_station_ack),
+      .station_err   (row_station_err),
+      .station_rdata (row_station_rdata)
+    );
+  end
 
   for (genvar port = 0; port < PORTS; port++) begin : g_station
     hre_table_station u_station (
       .clk          (clk),
       .core_reset_n (core_reset_n),
-      .master_req   (master_tbl_req[port]),
-      .master_write (master_tbl_write),
-      .master_sel   (master_tbl_sel),
-      .master_addr  (master_tbl_addr),
-      .master_wdata (master_tbl_wdata),
-      .master_wstrb (master_tbl_wstrb),
-      .master_limit (master_tbl_limit),
-      .master_ack   (master_tbl_ack[port]),
-      .master_err   (master_tbl_err[port]),
-      .master_rdata (master_tbl_rdata[port]),
+      .master_req   (station_req[port]),
+      .master_write (station_write[port % 2]),
+      .master_sel   (station_sel[port % 2]),
+      .master_addr  (station_addr[port % 2]),
+      .master_wdata (station_wdata[port % 2]),
+      .master_wstrb (station_wstrb[port % 2]),
+      .master_limit (station_limit[port % 2]),
+      .master_ack   (station_ack[port]),
+      .master_err   (station_err[port]),
+      .master_rdata (station_rdata[port]),
       .tbl_req      (tbl_req[port]),
       .tbl_write    (tbl_write[port]),
       .tbl_sel      (tbl_sel[port]),
@@ -659,7 +729,7 @@ module kenton_hre (
     .tbl_limit         (master_tbl_limit),
     .tbl_ack           (master_tbl_ack),
     .tbl_err           (master_tbl_err),
-    .tbl_rdata         (master_tbl_rdata),
+    .row_rdata         (master_row_rdata),
     .counter_read      (counter_read),
     .counter_index     (counter_index),
     .counter_value     (counter_value)

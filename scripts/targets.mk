@@ -82,3 +82,24 @@ latency-case:
 	mkdir -p $(TARGETS_CASES)
 	! scripts/latency.sh --log tests/cases/latency_port_slow.log | tee $(TARGETS_CASES)/latency.log
 	grep -q '^latency ranges from 10 to 11 cycles' $(TARGETS_CASES)/latency.log
+
+# ----------------------------------------------------------------------
+# Top wires in the column channels
+# ----------------------------------------------------------------------
+
+CHANNEL_WIRES_DEF ?= $(TOP_RESULTS)/6_final.def
+CHANNEL_WIRES_LEF ?= $(CURDIR)/build/hre_port_abstract/results/asap7/hre_port/lanes$(HEADER_LANES)/hre_port.lef
+
+.PHONY: channel-wires channel-wires-case
+
+channel-wires:
+	$(PYTHON_EXE) $(CURDIR)/scripts/channel_wires.py --def $(CHANNEL_WIRES_DEF) --lef $(CHANNEL_WIRES_LEF)
+
+# The check must reject a top with one wire down the channel between
+# u_port0 and u_port2
+channel-wires-case:
+	mkdir -p $(TARGETS_CASES)
+	! $(PYTHON_EXE) $(CURDIR)/scripts/channel_wires.py --def $(CURDIR)/tests/cases/channel_wires_crossing.def \
+	    --lef $(CHANNEL_WIRES_LEF) | tee $(TARGETS_CASES)/channel_wires.log
+	grep -q '^channel u_port0|u_port2  *1 nets' $(TARGETS_CASES)/channel_wires.log
+	grep -q '^CHANNEL WIRES FAIL: 1 nets' $(TARGETS_CASES)/channel_wires.log

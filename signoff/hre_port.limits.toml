@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_line_rate_pct"
 min    = 100
+
+# Outline at RTL freeze, 133.224 um square
+[[goal]]
+figure = "die_area_um2"
+max    = 17749

@@ -82,3 +82,8 @@ max    = 13
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max    = 0
+
+# Outline at RTL freeze, 564.084 x 298.080 um
+[[goal]]
+figure = "die_area_um2"
+max    = 168143

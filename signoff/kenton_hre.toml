@@ -112,6 +112,12 @@ reason = "the top's flip-flops are swapped for scan cells and stitched into chai
 
 [[allow]]
 what   = "constant_output"
+names  = ["core0_route[10]", "core1_route[10]", "core2_route[10]", "core3_route[10]",
+          "core4_route[10]", "core5_route[10]", "core6_route[10]", "core7_route[10]"]
+reason = "bit 10 of each route field, the OVERRUN bit of slot position 0, is 0 by design, because the first header of a beat is never overrun; the top ties it at each core pin (Kenton-HRE interface specification, section 5)"
+
+[[allow]]
+what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is 0 (Kenton-HRE interface specification, section 7)"
 

@@ -18,7 +18,7 @@ export DESIGN_NICKNAME = kenton_hre
 # view as a black box.
 RTL_DIR ?= $(PROJECT_ROOT)/rtl
 TOP_MODULES = hre_pkg hre_clock_gate hre_sync hre_reset_sync hre_idle hre_counters \
-              hre_table_master hre_table_station hre_csr hre_axi_slave kenton_hre
+              hre_table_master hre_table_row hre_table_station hre_csr hre_axi_slave kenton_hre
 
 export VERILOG_FILES    = $(wildcard $(addprefix $(RTL_DIR)/,$(addsuffix .sv,$(TOP_MODULES))))
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/kenton_hre.sdc
@@ -172,6 +172,10 @@ export TOP_SIGNAL_REPEATER_UM = 100
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+
+# The column channels are blocked on every signal layer, so that no top
+# wire runs where no repeater can stand (top_channel_block.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_channel_block.tcl
 
 # Repair after global routing sees the layers that the long strip nets
 # took (R10: 390 ps in one strip wire, slew up to 0.87 ns, with repair

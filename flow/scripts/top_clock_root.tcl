@@ -79,15 +79,23 @@ foreach port {clk axi_clk} {
 
 # The eight partition clock pins sit at the middle of each partition's
 # north edge: the north row's in the north strip, the south row's at the
-# row channel. The router does not take a wire across a partition on M7,
-# and a north pin wire left to it went round its partition through the
-# nearest column channel (R12). The tree therefore runs along the row
-# channel, where the clock pin enters, and climbs to the north strip only in
-# the column channels: a trunk from the east pin to the root between the
-# middle columns, one half to the channel between each column pair, and in
-# that channel one buffer for the pair's south pins and one that drives the
-# climb to a buffer in the north strip for its north pins. The pins are
-# trimmed to each other after the tree (top_clock_balance.tcl).
+# row channel. No clock wire runs in a column channel, which has no rows
+# for a repeater (R19, R20: the climbs there, single 145 um wires, took on
+# the load of signal wires beside them after the trim, and skewed the
+# north partitions by up to 77 ps at the fast corner). The tree splits in
+# the east column, which has rows from the south strip to the north strip:
+# a trunk from the pin's buffer climbs to the split point halfway between
+# the row channel and the north strip, and from there one branch climbs to
+# the north strip and one comes down to the row channel, each the same
+# length, with repeaters at most TOP_CLOCK_REPEATER_UM apart. Each branch
+# then runs west along its own band to the root between the middle
+# columns, one half to the point between each column pair, and a buffer
+# for each partition's pin. The two bands' trees are alike buffer for
+# buffer and wire for wire, so the north and south pins track each other
+# at every corner. A third trunk runs down the east column to the south
+# strip and west along it, for the top's registers there if it has any
+# (regional branches, below). The pins are trimmed to each other after the tree
+# (top_clock_balance.tcl).
 
 proc tree_buffer {name driver_net x y master} {
     set inst [new_branch $name $driver_net $master]
@@ -104,6 +112,17 @@ proc tree_chain {name driver_net x0 x1 y step master} {
     set net $driver_net
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+        set net [tree_buffer ${name}_$index $net $x $y $master]
+    }
+    return $net
+}
+
+# Repeaters from y0 to y1 along x, at most step apart, the last at y1
+proc tree_climb {name driver_net x y0 y1 step master row_um} {
+    set count [expr {max(1, int(ceil(abs($y1 - $y0) / $step)))}]
+    set net $driver_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set y [expr {floor(($y0 + ($y1 - $y0) * $index / double($count)) / $row_um) * $row_um}]
         set net [tree_buffer ${name}_$index $net $x $y $master]
     }
     return $net
@@ -142,6 +161,10 @@ foreach inst [$block getInsts] {
 set row_um    [expr {$row_height / double($dbu)}]
 set channel_y [expr {floor(($south_top + [lindex $bottoms 1]) / 2.0 / $dbu / $row_um) * $row_um}]
 set strip_y   [expr {floor(($north_edge + [$core yMax]) / 2.0 / $dbu / $row_um) * $row_um}]
+set south_band_y [expr {floor(([lindex $bottoms 0] + [$core yMin]) / 2.0 / $dbu / $row_um) * $row_um}]
+set split_y   [expr {floor(($channel_y + $strip_y) / 2.0 / $row_um) * $row_um}]
+# The branch above the split is as long as the one below it
+set strip_y   [expr {$split_y + ($split_y - $channel_y)}]
 
 # Column channel centres, west to east
 set column_edges [lsort -integer $column_edges]
@@ -153,53 +176,53 @@ lassign $channels channel01 channel12 channel23
 lassign [lsort -integer [dict keys $columns]] x0 x1 x2 x3
 
 set partition_net [$block findNet clk_partitions]
-set trunk_x [expr {[lindex [[$block findInst clk_partitions_buffer] getLocation] 0] / double($dbu)}]
-set root_net [tree_chain clk_tree_trunk $partition_net $trunk_x $channel12 $channel_y $step $buffer_master]
-foreach {side half_x half_columns} [list west $channel01 [list $x0 $x1] east $channel23 [list $x2 $x3]] {
-    set net [tree_buffer clk_tree_${side} $root_net $channel12 $channel_y $buffer_master]
-    set half_net [tree_chain clk_tree_${side} $net $channel12 $half_x $channel_y $step $buffer_master]
+lassign [[$block findInst clk_partitions_buffer] getLocation] trunk_dbu_x trunk_dbu_y
+set trunk_x [expr {$trunk_dbu_x / double($dbu)}]
+set trunk_y [expr {floor($trunk_dbu_y / double($dbu) / $row_um) * $row_um}]
 
-    set south_net [tree_buffer clk_tree_${side}_south $half_net $half_x $channel_y $buffer_master]
-    set climb_net [tree_buffer clk_tree_${side}_north $half_net $half_x $channel_y $buffer_master]
-    set north_net [tree_buffer clk_tree_${side}_strip $climb_net $half_x $strip_y $buffer_master]
-
-    foreach column_x $half_columns {
-        dict set column_nets $column_x [dict create north $north_net channel $south_net]
-        foreach iterm [dict get $columns $column_x] {
-            set name [[$iterm getInst] getName]
-            if {[[[$iterm getInst] getBBox] yMin] == [lindex $bottoms 0]} {
-                tree_buffer clk_${name} $south_net $column_x $channel_y $buffer_master
-            } else {
-                tree_buffer clk_${name} $north_net $column_x $strip_y $buffer_master
+set split_net [tree_climb clk_tree_trunk $partition_net $trunk_x $trunk_y $split_y $step $buffer_master $row_um]
+set band_tops [dict create]
+foreach {band band_y} [list north $strip_y channel $channel_y] {
+    set net [tree_buffer clk_tree_${band} $split_net $trunk_x $split_y $buffer_master]
+    set net [tree_climb clk_tree_${band}_climb $net $trunk_x $split_y $band_y $step $buffer_master $row_um]
+    set root_net [tree_chain clk_tree_${band}_trunk $net $trunk_x $channel12 $band_y $step $buffer_master]
+    foreach {side half_x half_columns} [list west $channel01 [list $x0 $x1] east $channel23 [list $x2 $x3]] {
+        set net [tree_buffer clk_tree_${band}_${side} $root_net $channel12 $band_y $buffer_master]
+        set half_net [tree_chain clk_tree_${band}_${side} $net $channel12 $half_x $band_y $step $buffer_master]
+        foreach column_x $half_columns {
+            dict set column_nets $column_x $band $half_net
+            foreach iterm [dict get $columns $column_x] {
+                set inst [$iterm getInst]
+                set in_row [expr {[[$inst getBBox] yMin] == [lindex $bottoms 0] ? "channel" : "north"}]
+                if {$in_row ne $band} {
+                    continue
+                }
+                set name [$inst getName]
+                tree_buffer clk_${name} $half_net $column_x $band_y $buffer_master
+                move_load $iterm [$block findNet clk_${name}]
             }
-            move_load $iterm [$block findNet clk_${name}]
         }
     }
 }
-puts "top_clock_root: partitions' tree of [llength $::top_tree_cells] buffers, row channel at [format %.3f $channel_y] um, north strip at [format %.3f $strip_y] um"
 
-# The climbs are wide and spaced. The climb in each column channel is one
-# 145 um wire, since the channels have no rows for a repeater, and in R19
-# two signal wires ran beside the east climb on M5 for its whole length:
-# sign-off's extraction gave that net 36.8 fF against 12.6 fF for the west
-# climb, with 229 ps of slew at its end, and the north pins of the east
-# columns arrived 77 ps after the others at the fast corner, where the
-# trim made at the slow corner on placement parasitics could not see it.
-# Each climb therefore gets twice the width and four times the spacing on
-# M4 to M7, where it runs. The rule on every net of the tree overflowed
-# global routing on M6 in the row channel (R20, first attempt).
-create_ndr -name top_clock_climb -width {M4:M7 *2} -spacing {M4:M7 *4}
-set ndr_nets {}
-foreach side {west east} {
-    lappend ndr_nets [$block findNet clk_tree_${side}_north]
-}
-foreach net $ndr_nets {
-    if {$net eq "NULL"} {
-        error "top_clock_root: a climb net of the partitions' tree is missing"
+puts "top_clock_root: partitions' tree of [llength $::top_tree_cells] buffers, split at [format %.3f $split_y] um,\
+      north strip at [format %.3f $strip_y] um, row channel at [format %.3f $channel_y] um,\
+      south strip at [format %.3f $south_band_y] um"
+
+# Every net of the trunks and branches keeps twice the minimum spacing on
+# M2 to M7, at the minimum width: in R20 a wider rule (twice the width)
+# left two M4.W.3 markers where its vertical piece met a buffer, and a
+# wider spacing on every tree net overflowed global routing on M6 in the
+# row channel (R20, first attempt).
+create_ndr -name top_clock_trunk -spacing {M2:M7 *2}
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[string match clk_tree_* [$net getName]]} {
+        assign_ndr -ndr top_clock_trunk -net [$net getName]
+        incr ndr_nets
     }
-    assign_ndr -ndr top_clock_climb -net [$net getName]
 }
-puts "top_clock_root: [llength $ndr_nets] climbs of the partitions' tree on the wide rule"
+puts "top_clock_root: $ndr_nets nets of the partitions' tree on the spaced rule"
 
 # ----------------------------------------------------------------------
 # Regional register branches
@@ -218,8 +241,6 @@ puts "top_clock_root: [llength $ndr_nets] climbs of the partitions' tree on the 
 # the stations' setup miss into the master and of the skew at the idle
 # detectors' receive registers.
 set column_list [lsort -real [dict keys $column_nets]]
-set south_bottom [lindex $bottoms 0]
-set south_band_y [expr {$south_bottom / 2.0 / $dbu}]
 set east_limit [lindex $column_edges end]
 set bands [dict create north $strip_y channel $channel_y south $south_band_y]
 set groups [dict create]
@@ -246,6 +267,28 @@ foreach iterm [clock_loads $register_net] {
     }
     dict lappend groups [list [lsearch -exact $column_list $best_column] $best_band] $iterm
 }
+# The south strip's trunk, built only for registers there: down the east
+# column and west along the strip, with a net at each column
+set south_keys [lsearch -all -inline -glob [dict keys $groups] {* south}]
+if {[llength $south_keys]} {
+    set net [tree_buffer clk_tree_south $partition_net $trunk_x $trunk_y $buffer_master]
+    set net [tree_climb clk_tree_south_climb $net $trunk_x $trunk_y $south_band_y $step $buffer_master $row_um]
+    set previous_x $trunk_x
+    foreach column_x [lsort -real -decreasing $column_list] {
+        set net [tree_chain clk_tree_south_[lsearch -exact $column_list $column_x] \
+                     $net $previous_x $column_x $south_band_y $step $buffer_master]
+        dict set column_nets $column_x south $net
+        set previous_x $column_x
+    }
+    assign_ndr -ndr top_clock_trunk -net clk_tree_south
+    foreach net [$block getNets] {
+        if {[string match clk_tree_south_* [$net getName]]} {
+            assign_ndr -ndr top_clock_trunk -net [$net getName]
+        }
+    }
+}
+puts "top_clock_root: [llength $south_keys] regional branches in the south strip"
+
 set regional 0
 foreach key [lsort [dict keys $groups]] {
     lassign $key column band
@@ -261,7 +304,7 @@ foreach key [lsort [dict keys $groups]] {
     set centre_y [expr {$sum_y / [llength $iterms] / $dbu}]
     set root_y [expr {$band eq "south" ? $centre_y : [dict get $bands $band]}]
     set root_y [expr {floor($root_y / $row_um) * $row_um}]
-    set source [dict get $column_nets [lindex $column_list $column] [expr {$band eq "north" ? "north" : "channel"}]]
+    set source [dict get $column_nets [lindex $column_list $column] $band]
     set name clk_region_${column}_${band}
     set net [tree_buffer $name $source $centre_x $root_y $buffer_master]
     foreach iterm $iterms {

@@ -66,6 +66,13 @@ foreach bterm [$block getBTerms] {
             set partition_pin $iterm
         }
     }
+    # Bit 10 of a route field is tied in the top: its pin keeps the place
+    # of the partition pin that would carry it
+    if {$partition_pin eq "" && [regexp {^core([0-7])_route\[10\]$} $name -> port]} {
+        set south u_port[expr {$port | 1}]
+        set pin [expr {$port % 2 ? "core_route\[10\]" : "ft_out\[524\]"}]
+        set partition_pin [[$block findInst $south] findITerm $pin]
+    }
     if {$partition_pin eq ""} {
         error "top_floorplan: port $name reaches no partition pin"
     }
