@@ -176,6 +176,7 @@ export TOP_SIGNAL_REPEATER_UM = 100
 # The column channels are blocked on every signal layer, so that no top
 # wire runs where no repeater can stand (top_channel_block.tcl)
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_channel_block.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 
 # Repair after global routing sees the layers that the long strip nets
 # took (R10: 390 ps in one strip wire, slew up to 0.87 ns, with repair
