@@ -138,6 +138,7 @@ include scripts/targets.mk
 include scripts/flat.mk
 include scripts/scan_top.mk
 include scripts/power.mk
+include scripts/views.mk
 
 # ----------------------------------------------------------------------
 # Both levels

@@ -1,0 +1,355 @@
+============================
+Kenton-HRE integration notes
+============================
+
+1 Hard block
+============
+
+Kenton-HRE (``kenton_hre``) is the receive-side header rewrite engine of a CXL 3
+port-based-routing switch. One instance serves eight x8 ports at 1.0 GHz in ASAP7, and
+the 32-port fabric switch places four instances as hard blocks. The ports, registers
+and access rules are given in the Kenton-HRE interface specification, and the function,
+clocking and floorplan in the Kenton-HRE specification. These notes give what the chip
+needs to place, connect, clock, test and power the block, and take over from section 13
+of the interface specification.
+
+The block is not signed off. Its views come from the routed top of run R20, whose
+sign-off run ends ``SIGNOFF OPEN`` with setup at -130.9 ps (slow corner), hold at
+-36.0 ps (fast corner) and -9.8 ps (typical corner), slew over the limit on 84 to 102
+pins and 2 DRC markers, each listed as pending. The partition ``hre_port`` inside it
+is signed off (R14, R18). Figures measured for these notes by ``make views`` on R20's
+databases are marked "R20 views", and those from a run's own record name the run.
+
+``make views`` writes the views of both levels, reads them back in OpenROAD and ends
+with ``VIEWS PASS`` or ``VIEWS FAIL``. The views of the top are listed in the following
+table. The partition's views have the same names under ``build/views/hre_port``.
+
+===============================================  ===========================================
+File in ``build/views/kenton_hre``               Content
+===============================================  ===========================================
+kenton_hre.gds                                   layout with the eight partitions merged
+kenton_hre.lef                                   abstract with signal pins, supply pins on
+                                                 M9 and obstructions on M1 to M8
+kenton_hre_slow.lib, _typical.lib, _fast.lib     timing model, one corner each
+kenton_hre.v                                     netlist, ``hre_port`` as a black box
+kenton_hre_slow.spef, _typical.spef, _fast.spef  sign-off extraction
+kenton_hre_func.sdc, kenton_hre_shift.sdc        constraints of each mode
+===============================================  ===========================================
+
+The corners are those of the ASAP7 libraries, as the Liberty views give them in the
+following table. Setup is closed at the slow corner and hold at the fast corner, and
+sign-off checks both at all three.
+
+=======  =======  ===========
+Corner   Voltage  Temperature
+=======  =======  ===========
+slow     0.63 V   100 C
+typical  0.70 V   25 C
+fast     0.77 V   0 C
+=======  =======  ===========
+
+The ASAP7 extraction rules have one corner, so the three SPEF files are the same
+extraction. Each SDC is the project's constraints of one mode as the timer holds them
+on the routed block. Its clocks are propagated, and every budget is referenced to the
+register nearest the mean clock arrival at all three corners (section 3).
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is 564.084 x 298.080 um with its origin at the lower left. It holds two
+rows of four partitions, each 133.224 um square, with columns 135.264 um apart from
+x = 5.04 um, and a 20 um column for the top logic along the east edge (Kenton-HRE
+specification, section 10.3). The block has 8,765 signal pins: 4,112 on the north edge,
+4,464 on the south edge and 189 on the east edge. The west edge has no pins.
+
+2.2 North and south edges
+-------------------------
+
+The receive pins (``rxN_*``) lie on the north edge and the core-side pins (``coreN_*``)
+on the south edge, both in port order 0 to 7 from west to east. Each pin is an M5 shape
+of 0.024 x 0.200 um at the outline, and the pins of a port stand 0.096 um apart. Bit i
+of ``rxN`` and bit i of ``coreN`` lie at the same x, counting ``data`` as bits 0 to 511,
+``valid`` as 512, ``start`` as 513 and ``coreN_route[j]`` as 514 + j. For column c
+(0 to 3) the pin centres are at
+
+* x = 8.268 + 135.264 c + 0.096 i um for the even port N = 2c, and
+* x = 135.036 + 135.264 c - 0.096 i um for the odd port N = 2c + 1.
+
+The odd ports' bit order is therefore mirrored on both edges, because the south row of
+partitions is placed mirrored: their bit 0 is at the east end and ``start`` at the west
+end. The extent of each port's pins is given in the following table.
+
+====  ==================  ==================  ==============
+Port  North edge, x (um)  South edge, x (um)  Bit 0
+====  ==================  ==================  ==============
+0     8.268 to 57.516     8.268 to 61.740     west end
+1     85.788 to 135.036   81.564 to 135.036   east end
+2     143.532 to 192.780  143.532 to 197.004  west end
+3     221.052 to 270.300  216.828 to 270.300  east end
+4     278.796 to 328.044  278.796 to 332.268  west end
+5     356.316 to 405.564  352.092 to 405.564  east end
+6     414.060 to 463.308  414.060 to 467.532  west end
+7     491.580 to 540.828  487.356 to 540.828  east end
+====  ==================  ==================  ==============
+
+2.3 East edge
+-------------
+
+Every other pin is an M4 shape of 0.200 x 0.024 um on the east edge. The groups are
+given in the following table from north to south. Within the AXI4-Lite group the
+buses run from their most significant bit down, in the port order of the interface
+specification, section 2.
+
+======================  ==================  ===================================================
+Group                   y (um)              Pins
+======================  ==================  ===================================================
+north-row scan          296.652 to 285.276  ``scan_in`` and ``scan_out`` in turn, chains 3 to 0,
+                                            11 to 8, 19 to 16 and 27 to 24
+AXI clock and reset     283.788, 282.636    ``axi_clk``, ``axi_rst_n``
+AXI4-Lite               281.484 to 152.796  ``s_axi_awaddr[15]`` to ``s_axi_rready``
+core clock and reset    151.356 to 150.684  ``clk``, ``rst_n``, ``scan_en``
+south-row scan          150.348 to 140.028  chains 7 to 4, 15 to 12, 23 to 20 and 31 to 28
+top scan                120.684 to 25.500   ``scan_in[32]``, ``scan_out[32]``, ``scan_in[33]``,
+                                            ``scan_out[33]``, ``scan_in[34]``, ``scan_out[34]``
+======================  ==================  ===================================================
+
+3 Port budgets
+==============
+
+The block was closed to the budgets in the following table. Each is an input or output
+delay from the mean clock arrival at the block's own registers, with minimum delays of
+0 ps, every input driven by a ``BUFx4_ASAP7_75t_R`` and every port loaded with 10 fF.
+The data and AXI4-Lite budgets are the specification's (Kenton-HRE specification,
+section 11). The scan budgets are the project's: a token 100 ps in mode func, where the
+pins carry no data, and the tester's strobes of 4.0 ns in and 5.5 ns out in mode shift.
+
+=================  =====  ===========  ============
+Pins               Clock  Input (max)  Output (max)
+=================  =====  ===========  ============
+``rxN_*``          clk    400 ps
+``coreN_*``        clk                 550 ps
+``s_axi_*``        aclk   1000 ps      1000 ps
+``scan_*``, func   clk    100 ps       100 ps
+``scan_*``, shift  clk    4000 ps      5500 ps
+=================  =====  ===========  ============
+
+Chain 34's scan pins are timed on ``aclk``, the others on ``clk``. In mode func
+``scan_en`` is held at 0. The chip's own wires and buffers up to a pin are part of the
+input and output delays.
+
+Because the budgets count from the registers' mean arrival, a receive beat may reach
+an ``rxN`` pin up to 400 ps after the clock edge has reached those registers, which is
+the clock pin edge plus the mean arrival of section 4. The Liberty views carry the same
+port timing as setup and hold checks and clock-to-output arcs against the ``clk`` and
+``axi_clk`` pins, and the chip times the block from them.
+
+``rst_n`` and ``axi_rst_n`` are asynchronous. Each feeds only the first stage of its
+domain's synchronizer, and its wire from the pin is bounded to 1 ns in place of a setup
+check, with no hold requirement.
+
+4 Clocks
+========
+
+The clocks are given in the following table (Kenton-HRE specification, section 8.1).
+
+=====  ========  =========  ==========  ==================================
+Clock  Pin       Mode func  Mode shift  Uncertainty (setup, hold)
+=====  ========  =========  ==========  ==================================
+clk    clk       1.0 ns     10 ns       30 ps, 8 ps
+aclk   axi_clk   2.0 ns     10 ns       30 ps, 8 ps
+=====  ========  =========  ==========  ==================================
+
+``axi_clk`` must come from the same source as ``clk`` and rise with every other ``clk``
+edge, with either phase. The two clocks are timed as one synchronous pair, and the skew
+between the ``clk`` and ``axi_clk`` pins may be at most 20 ps. The SDC adds those 20 ps
+to the uncertainty of every path between the two clocks (50 ps setup, 28 ps hold). No
+signal of the block runs between two instances, and the block sets no relation between
+the clocks of different instances.
+
+The insertion delay at each corner is given in the following table, measured by
+``make views`` on R20's databases (R20 views). The Liberty range is the minimum and
+maximum clock tree path of the pin in the top's view, for a rising edge, from the pin to
+every register, those inside the partitions included, without derates. The mean
+arrival is the reference of the port budgets (section 3), taken with the SDC's
+``BUFx4_ASAP7_75t_R`` at the clock pin and its 5% derates. It equals the figure of
+R20's sign-off run.
+
+=======  ===================  ===================  ============  ============
+Corner   ``clk``, Liberty     ``axi_clk``,         ``clk`` mean  ``aclk``
+                              Liberty                            mean
+=======  ===================  ===================  ============  ============
+slow     729.3 to 833.8 ps    736.5 to 755.7 ps    802.7 ps      783.6 ps
+typical  547.8 to 648.5 ps    546.0 to 560.4 ps    596.7 ps      576.2 ps
+fast     432.9 to 539.2 ps    432.6 to 444.2 ps    475.6 ps      453.6 ps
+=======  ===================  ===================  ============  ============
+
+The latest ``clk`` sinks are registers inside the partitions. The partition's own view
+gives its ``clk`` pin a clock tree path of 266.4 to 329.7 ps at the slow corner, 198.2
+to 244.6 ps at the typical corner and 155.8 to 195.0 ps at the fast corner (R20 views).
+
+5 Resets
+========
+
+Both reset pins are asynchronous and active low, and may be asserted in any cycle. A
+reset pin must stay low for at least two cycles of its own clock. Each is synchronized
+in its own domain, and the synchronized reset stays asserted for at least 4 ``clk``
+cycles (core) or 2 ``aclk`` cycles (AXI) after the synchronizer sees the pin released
+(Kenton-HRE specification, section 8.2). Either reset can be asserted alone, in the
+middle of traffic, and the outcome is given in the following table. The full rules are
+in the Kenton-HRE interface specification, section 11.
+
+=============  =======================================  ======================================
+Item           ``rst_n`` alone                          ``axi_rst_n`` alone
+=============  =======================================  ======================================
+data ports     ``coreN_valid`` is 0 from at most 6      traffic carries on
+               ``clk`` cycles after ``rst_n`` falls,
+               and receive beats are ignored
+AXI4-Lite      ready outputs 0, an accepted transfer    every ready and valid output 0, a
+               answered with SLVERR                     waiting response lost
+registers      CONTROL, counters and snapshot           STATUS, ACCESS_LIMIT and IDLE_CYCLES
+               cleared, every port disabled             take their reset values
+tables         kept                                     kept
+=============  =======================================  ======================================
+
+Software fills a port's tables before it enables the port, because the SRAM contents
+are never reset.
+
+6 Scan
+======
+
+The block is full scan with 35 chains. The chains are given in the following table,
+with the lengths traced on R20's databases by the project's scan trace.
+
+==============  ==========================  ======  ======================  ========
+Chains          Place                       Clock   Length (flip-flops)     Inverts
+==============  ==========================  ======  ======================  ========
+4p to 4p+3      partition ``u_portp``,      clk     1,528 (even chains),    odd
+                p = 0 to 7                          1,529 (odd chains)      chains
+32              top                         clk     1,400                   no
+33              top                         clk     1,401                   yes
+34              top                         aclk    128                     no
+==============  ==========================  ======  ======================  ========
+
+Shift runs both clocks at 100 MHz with ``scan_en`` = 1, which also opens every clock
+gate. Each ASAP7 scan flip-flop has only an inverting output, so a chain of odd length
+delivers the shifted bits inverted (Kenton-HRE specification, section 9). In mode func
+``scan_en`` must be 0.
+
+7 Power
+=======
+
+7.1 Supply pins and grid
+------------------------
+
+VDD and VSS are LEF pins on M9 only. Each is a set of 44 vertical straps 1.6 um wide
+and 12.8 um apart, from y = 1.071 to 297.009 um. The VSS straps start at x = 3.48 um
+and the VDD straps at x = 9.88 um. Below them the grid has horizontal M8 straps of 1.6 um and
+vertical M7 straps of 0.544 um at the same pitch, and M7 joins the partitions' M6 supply
+pins. M8 and M9 carry power only, and the block's signal wiring uses M2 to M7.
+
+7.2 Bump model
+--------------
+
+The block's IR drop analysis feeds each rail from 16 um bumps at a 50 um pitch. The VSS
+array is offset from the VDD array by 25 um in both directions, and both are centred on
+the outline, so the pad centres are at
+
+* VDD: x = 19.542 + 50 i um (i = 0 to 10), y = 11.540 + 50 j um (j = 0 to 5), 66 pads;
+* VSS: x = 44.542 + 50 i um (i = 0 to 10), y = 36.540 + 50 j um (j = 0 to 5), 66 pads.
+
+Each pad feeds every strap of its rail under it, at points 4 um apart along the strap.
+The read-back of ``make views`` checks that every feed point lies on a supply pin of
+its rail in the LEF (360 points for each rail, R20 views).
+
+7.3 IR drop
+-----------
+
+The specification's limit is 3% static IR drop per rail. Because the drops of the two
+levels add, the whole 3% is shared between them, 1.0% for the partition, fed at its M6
+pins, and 2.0% for the top, fed at the bump points of section 7.2. A share for the
+chip's own drop above the M9 straps, in its bumps and package, is not given. The
+measured drops are given in the following table. Added, they come to at most 1.86%.
+
+=========  =====  ====================  ======
+Level      Limit  Measured              Run
+=========  =====  ====================  ======
+partition  1.0%   0.36% (2.5 mV)        R14
+top        2.0%   VDD 1.33%, VSS 1.50%  R20
+=========  =====  ====================  ======
+
+7.4 Power
+---------
+
+The SRAM power is an estimate of 3.0 mW per ``fakeram_256x64`` and 2.0 mW per
+``fakeram7_256x32`` (Kenton-HRE specification, section 11). An instance holds 32 and 16
+of them, 128 mW by the estimates. The power figures measured so far are given in the
+following table.
+
+================================================  ========  ============================
+Figure                                            Value     Source
+================================================  ========  ============================
+sign-off power of one partition, SRAMs included   20.9 mW   partition run in R20's build
+                                                            folder
+sign-off power of the block, partitions included  175.2 mW  R20
+standard cells, full load, typical corner         310.5 mW  ``make power`` on R18
+standard cells, all ports idle, typical corner    15.1 mW   ``make power`` on R18
+================================================  ========  ============================
+
+The sign-off figures are the energy of the testbench's workload over its 7.8 us, as the
+sign-off runs report it. The ``make power`` figures replay the workload's busy and idle
+phases on the netlists with extracted wires and count standard cells only.
+
+8 Placing four instances
+========================
+
+The block was built and analysed in orientation R0 only, with the north edge (receive
+pins) toward the link layers and the south edge (core-side pins) toward the switch core
+(Kenton-HRE specification, section 10.1). A mirrored instance (MY) would reverse the
+port order along both edges and put the east pins on the west edge. It has not been
+analysed.
+
+The IR drop figures hold only where the chip's bumps fall at the positions of section
+7.2 relative to each instance's origin. Four instances in R0 keep them if their
+origins differ by whole multiples of 50 um in both directions. Any other placement,
+rotation or mirror moves the block's M9 straps against the bumps, and its drop has not
+been analysed.
+
+A spacing between instances, or a halo, is not given. The LEF obstructs M1 to M8 from
+x = 1.08 um to the east edge over the full height, so no chip wiring can cross an
+instance below M9, and every signal reaches the block at its north, south or east edge.
+
+9 Estimates and limits of the views
+===================================
+
+The following points limit what the views show.
+
+* The SRAMs (``fakeram7_256x32`` and ``fakeram_256x64``) have a typical-corner Liberty
+  view only. The block's SDC derates them by 10% in place of 5%, and every timing figure
+  that passes through them, the partition's views and the top's views included, is an
+  estimate. Their power figures are estimates too.
+* The ASAP7 kit has no layout for these SRAMs, so their cells are empty in both GDS
+  files (read from ``kenton_hre.gds``, R20 views).
+* The partition's Liberty is written from its routed database with wire parasitics
+  estimated from placement, since its abstract step finds no extracted SPEF (the step's
+  log, R20 views). The partition's arcs in the top's view rest on that estimate.
+* The Liberty views carry no on-chip variation: writing the top's slow view with and
+  without the SDC's derates gave the same figures (R20's database). The chip's derates
+  apply to the block's arcs.
+* The flow's timing model step takes the maximum clock tree path of ``clk`` from the
+  network delay of the latest sink, a partition's clock pin, and leaves out the
+  partition's internal latency. On R20 that gave 462.8 to 504.1 ps at the slow corner
+  and a maximum below the minimum at the fast corner (344.2 against 432.9 ps).
+  ``make views`` therefore replaces both clock tree paths of each clock pin with the
+  latency that the timer reports over every register (section 4).
+* The Liberty views list VDD and VSS as input pins without timing.
+* Bit 10 of every ``coreN_route`` is 0 by design (Kenton-HRE specification, section 4).
+  The odd ports take it straight from a partition's tie cell, so the top's view has no
+  arc for ``core1_route[10]``, ``core3_route[10]``, ``core5_route[10]`` and
+  ``core7_route[10]``. Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and
+  ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read, so they have no arc
+  either.
+* The views carry R20's open misses (section 1). A later top database replaces them,
+  and ``make views`` writes them again from it.

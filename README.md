@@ -166,6 +166,7 @@ KLayout and Python 3.
 | `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels` | One project check; each has a `-case` target that must fail |
 | `make scan-shift`, `make scan-shift-top` | Shift through every chain of the partition, or of the top with all eight partitions |
 | `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at both corners, with skew at partition-to-partition paths |
+| `make views`, `make views-case` | Hand-off views of both levels from their final databases in `build/views` (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode), read back in OpenROAD at every mode and corner; the case must fail on a top LEF without one pin |
 | `make power`, `make power-case` | Idle-to-full standard-cell power from the workload's two phases, replayed on the netlists of both levels at the typical corner (about 30 minutes, outside the test command) |
 
 `build/` holds every result and is never committed.
@@ -174,7 +175,7 @@ KLayout and Python 3.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface specification, design review |
+| `doc/` | specification (`plan.rst`), interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and its vectors |
 | `model/` | reference model and vector generator |
