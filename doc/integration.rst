@@ -345,11 +345,10 @@ The following points limit what the views show.
   ``make views`` therefore replaces both clock tree paths of each clock pin with the
   latency that the timer reports over every register (section 4).
 * The Liberty views list VDD and VSS as input pins without timing.
-* Bit 10 of every ``coreN_route`` is 0 by design (Kenton-HRE specification, section 4).
-  The odd ports take it straight from a partition's tie cell, so the top's view has no
-  arc for ``core1_route[10]``, ``core3_route[10]``, ``core5_route[10]`` and
-  ``core7_route[10]``. Bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and
-  ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` are not read, so they have no arc
-  either.
+* Bit 10 of every ``coreN_route`` is 0 by design (Kenton-HRE interface specification,
+  section 5). The top drives it from a tie cell at each of the eight pins, so the top's
+  view has no arc for ``core0_route[10]`` to ``core7_route[10]``. Bit 0 of
+  ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and ``s_axi_awaddr[1:0]`` and
+  ``s_axi_araddr[1:0]`` are not read, so they have no arc either.
 * The views carry R20's open misses (section 1). A later top database replaces them,
   and ``make views`` writes them again from it.

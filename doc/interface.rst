@@ -388,18 +388,8 @@ table access and AXI reset               access finishes, response dropped (sect
 13 Integration notes
 ====================
 
-The following points concern the chip that instantiates Kenton-HRE.
-
-* The bit order of the odd ports' receive and core-side buses is mirrored on both die
-  edges, because the south row of partitions is placed mirrored. The even ports keep
-  the master's order.
-* ``axi_clk`` must come from the same source as ``clk`` and rise with every other ``clk``
-  edge. Either phase is allowed. The skew allowed between the ``clk`` and ``axi_clk`` pins
-  is 20 ps and is carried in the SDC.
-* The reset pins are asynchronous and may be asserted in any cycle. Software fills the
-  tables of a port before it enables the port, because SRAM contents are never reset.
-* Scan shift runs both clocks at 100 MHz with ``scan_en`` = 1. Each ASAP7 scan flip-flop
-  inverts the shifted data (Kenton-HRE specification, section 9).
+The facts that the chip needs (pin placement and bit order, port budgets, clocks and their
+skew, resets, scan, power and placement) are given in the Kenton-HRE integration notes.
 
 14 Verification data formats
 ============================

@@ -297,16 +297,16 @@ foreach clock $clocks {
 }
 
 # Every other pin has its timing. The exceptions are constant or unread by
-# design (Kenton-HRE interface specification, sections 6 and 7, and
-# Kenton-HRE specification, section 4): bit 0 of both responses, the
-# address byte offsets, and bit 10 of the route fields, which the odd
-# ports take straight from a partition's tie cell. The even ports' bit
-# passes a feedthrough register and keeps an arc.
+# design (Kenton-HRE interface specification, sections 3, 5, 6 and 7): bit
+# 0 of both responses, the address byte offsets, and bit 10 of the route
+# fields, which the partition drives as a constant and the top ties at
+# every core pin.
 set untimed_allowed [dict get {
     hre_port   {core_route[10]}
     kenton_hre {s_axi_bresp[0] s_axi_rresp[0] s_axi_araddr[0] s_axi_araddr[1]
                 s_axi_awaddr[0] s_axi_awaddr[1]
-                core1_route[10] core3_route[10] core5_route[10] core7_route[10]}
+                core0_route[10] core1_route[10] core2_route[10] core3_route[10]
+                core4_route[10] core5_route[10] core6_route[10] core7_route[10]}
 } $design]
 set untimed {}
 set counts [dict create input 0 output 0]

@@ -186,11 +186,18 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 export HOLD_SLACK_MARGIN      = 10
 
+# Setup is repaired to a margin over the flow's estimates: in R21 the core
+# reset's fan-out to the row stages and the west idle detectors read -9.8 ps
+# after the repair at global routing and -43.7 ps at sign-off, on extracted
+# wires and with the 5% derates on clock branches that part at the clock pin.
+export SETUP_SLACK_MARGIN     = 40
+
 # The repairs size for the slew limit on their own wire estimates, and the
 # routed top then read over it on 137 to 148 pins at sign-off (R18, worst
 # 0.584 ns against 0.32 ns): the repairs keep a margin under the limits.
-export SLEW_MARGIN = 15
-export CAP_MARGIN  = 15
+# At 15% one pin was still 4 ps over at sign-off (R21, place15051/A).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ----------------------------------------------------------------------
 # Reports
