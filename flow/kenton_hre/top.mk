@@ -94,12 +94,15 @@ top-bumps: top-floorplan
 
 # Hold repair on the routed top, in a variant of its own, timed on
 # sign-off's parasitics, which a parasitics-only sign-off run of the routed
-# variant writes first (top_eco.tcl). The margin is in ps.
+# variant writes first (top_eco.tcl). Its margin is the flow's
+# HOLD_SLACK_MARGIN. The ECO session alone adds the typical corner, whose
+# Liberty the flow does not read.
 TOP_ECO_VARIANT     = eco
 TOP_BASE_RESULTS    = $(TOP_WORK)/results/asap7/kenton_hre/base
 TOP_ECO_RESULTS     = $(TOP_WORK)/results/asap7/kenton_hre/$(TOP_ECO_VARIANT)
 TOP_ECO_SIGNOFF     = $(CURDIR)/build/signoff/kenton_hre_route
-TOP_ECO_HOLD_MARGIN = 8
+TOP_ECO_CORNERS     = slow typical fast
+TOP_ECO_TYPICAL     = $$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/hre_port_typical.lib $$(SRAM_LIBS)
 
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CURDIR)/flow/kenton_hre/config.mk \
@@ -120,8 +123,8 @@ top-eco-only:
 	cp $(TOP_BASE_RESULTS)/1_2_yosys.v $(TOP_BASE_RESULTS)/1_2_yosys.sdc $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
 	cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
-	    ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	    CORNERS="$(TOP_ECO_CORNERS)" TYPICAL_LIB_FILES='$(TOP_ECO_TYPICAL)' \
+	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	$(TOP_ECO_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
 	    RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final

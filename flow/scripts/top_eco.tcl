@@ -6,8 +6,9 @@
 # The flow repairs hold on its own parasitics estimates, and the routed top
 # still missed hold at the fast corner at sign-off (R18: -54.8 ps, 270
 # endpoints). This stage reads the routed top with sign-off's extracted
-# parasitics, mends hold by the resizer, legalizes only the new cells, and
-# routes the nets whose pins changed.
+# parasitics at the slow, typical and fast corners, mends hold by the
+# resizer with the flow's hold margin, legalizes only the new cells, and
+# routes the signal nets anew.
 #
 # Slew is not repaired here. A repair_design in this stage (R19) read the
 # new nets without parasitics (EST-0027, wire-load models), put small
@@ -21,34 +22,9 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 
-# ----------------------------------------------------------------------
-# Timing on sign-off's parasitics
-# ----------------------------------------------------------------------
-
-# Read before and after the constraints, as sign-off does, because the
-# mean clock arrival that the port budgets count from is taken while the
-# constraints are read. Without a mode the constraints leave the scan
-# enable free, so one pass sees the paths of both modes.
-proc read_signoff_parasitics {} {
-  foreach {corner file} {slow SS.spef fast FF.spef} {
-    set path [file join $::env(ECO_PARASITICS) $file]
-    if {![file exists $path]} {
-      error "top_eco: no sign-off parasitics $path"
-    }
-    log_cmd read_spef -corner $corner $path
-  }
-}
-
-read_signoff_parasitics
-set ::clock_tree_built 1
-source $::env(CONSTRAINTS_FILE)
-set_propagated_clock [all_clocks]
-read_signoff_parasitics
-
-puts "top_eco: before the repair"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+# Fillers out before any parasitics are estimated. Removed after the
+# estimate, they left it stale and the repair stopped (EST-0104).
+remove_fillers
 
 # ----------------------------------------------------------------------
 # Netlist state before the repair
@@ -68,7 +44,52 @@ foreach net [$block getNets] {
   }
 }
 
-remove_fillers
+# ----------------------------------------------------------------------
+# Timing on sign-off's parasitics
+# ----------------------------------------------------------------------
+
+# One extracted file a corner, as sign-off writes them
+set spef_files {slow SS.spef typical TT.spef fast FF.spef}
+
+# Read before and after the constraints, as sign-off does, because the
+# mean clock arrival that the port budgets count from is taken while the
+# constraints are read. Without a mode the constraints leave the scan
+# enable free, so one pass sees the paths of both modes.
+proc read_signoff_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set path [file join $::env(ECO_PARASITICS) [dict get $::spef_files $corner]]
+    if {![file exists $path]} {
+      error "top_eco: no sign-off parasitics $path"
+    }
+    log_cmd read_spef -corner $corner $path
+  }
+}
+
+proc report_corner_slack {stage} {
+  puts "top_eco: $stage"
+  puts [format "  %-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach corner $::env(CORNERS) {
+    puts [format "  %-8s %12.2f %12.2f %12.2f %12.2f" $corner \
+            [sta::worst_slack -corner $corner -max] \
+            [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] \
+            [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# The resizer gives the nets that it changes a placement estimate only
+# while the estimate is its source of parasitics; without one they get
+# wire-load models (R19). Every net in the extracted files then takes its
+# extracted values over the estimate.
+log_cmd estimate_parasitics -placement
+read_signoff_parasitics
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_FILE)
+set_propagated_clock [all_clocks]
+read_signoff_parasitics
+
+report_corner_slack "before the repair, on sign-off's parasitics"
+report_check_types -max_slew -max_capacitance -violators
 
 # Unchanged cells locked, so that only new and resized cells move
 set locked {}
@@ -89,33 +110,36 @@ log_cmd global_route -start_incremental
 # serve hold at a fraction of the area of buffer chains
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin 0 -max_buffer_percent 10 -verbose
+
+report_corner_slack "after the repair, new nets estimated"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end
 
 # ----------------------------------------------------------------------
 # Legalization of the new and resized cells
 # ----------------------------------------------------------------------
 
+set changed_insts {}
 set added 0
 set resized 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set changed 0
   if {![dict exists $masters $name]} {
     incr added
-    set changed 1
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
-    set changed 1
     $inst setPlacementStatus PLACED
+  } else {
+    continue
   }
-  if {$changed} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+  lappend changed_insts $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
 }
@@ -131,7 +155,15 @@ foreach net [$block getNets] {
 }
 puts "top_eco: $added cells added, $resized resized, [dict size $touched] nets touched"
 
+# A free site on each side of every new cell, so that no new cell abuts a
+# routed one
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst 1 1
+}
 log_cmd detailed_placement
+foreach inst $changed_insts {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -140,22 +172,41 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-# Routing of the touched nets
+# Routing
 # ----------------------------------------------------------------------
 
-# A net whose pins changed or moved loses its wires
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Every signal net is routed anew from its global routing guides, which
+# stay in the database, and the clock nets keep their wires. Routing only
+# the touched nets stopped in the third pass with DRT-1231 on
+# g_station[7].u_station.tbl_addr[1]$_SDFF_PN0_/SI, an untouched scan
+# input, twice: in R20, and with the nets beside every new cell routed
+# anew too. Its old M2 wire ends on the pin's M2 shape on a gcell line
+# (x 479.940 um) and the pin's access point lies across it (479.853 um),
+# outside the window that the router opened there. Old wires that meet a
+# pin away from its preferred access point are common: 18,815 of the
+# 19,951 nets on pins with M2 shapes in the routed top of R20. Routed so,
+# R20's top with 1,663 new cells took 65 minutes at four threads and
+# ended with no violation; the flow's own route took 47 at six.
+set rerouted 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
+puts "top_eco: $rerouted nets routed anew, $kept clock nets keep their wires"
 log_cmd global_route -end_incremental
 
-# The router keeps the routed nets and routes the rest. Lending every
-# routed net to it as fixed shapes, as the partition's hold ECO does, left
-# 66 violations that it could not mend after 17 rounds on R19's 2,767 new
-# cells, which sit among the receive buffers in the north strip; a plain
-# run may move neighbours. The stored access points are dropped first,
+# Lending every routed net to the router as fixed shapes, as the
+# partition's hold ECO does, left 66 violations that it could not mend
+# after 17 rounds on R19's 2,767 new cells, which sit among the receive
+# buffers in the north strip. The stored access points are dropped first,
 # because the router crashes when it writes a mix of old and new ones back.
 foreach access_point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $access_point
@@ -188,12 +239,11 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_0_eco.spef
-read_spef -corner slow $::env(OBJECTS_DIR)/6_0_eco.spef
-read_spef -corner fast $::env(OBJECTS_DIR)/6_0_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco.spef
+}
 
-puts "top_eco: after the repair, on the flow's extraction"
-report_worst_slack -min
-report_worst_slack -max
+report_corner_slack "after the repair, on the flow's extraction"
 report_check_types -max_slew -max_capacitance -violators
-report_checks -path_delay min -corner fast -group_path_count 10 -format end
-report_checks -path_delay max -corner slow -group_path_count 10 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end
