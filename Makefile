@@ -156,10 +156,10 @@ model-test:
 	python3 -m unittest model.test_model
 
 # Both levels to GDS: the routed partition and its views, then the top
-# with all eight instances on those views. The top's ECO (top-eco) is not
-# part of it: it has not yet given a routed top (R19, R20).
+# with all eight instances on those views and its hold ECO, which sign-off
+# and the final checks read
 layout: port-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 
 # Full sign-off of both levels, then the project's own checks on the
 # final databases. The top's run needs the partition's report.
@@ -175,6 +175,8 @@ signoff: layout
 	$(MAKE) --no-print-directory signoff-port || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-case || status=1; \
 	exit $$status
 
 .PHONY: final-checks
@@ -182,9 +184,9 @@ final-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k flat || status=1; \
 	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb \
-	    TARGETS_TOP_DB=$(TOP_RESULTS)/6_final.odb || status=1; \
-	$(MAKE) --no-print-directory channel-wires || status=1; \
-	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_RESULTS)/6_final.odb \
+	    TARGETS_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory channel-wires CHANNEL_WIRES_DEF=$(TOP_ECO_RESULTS)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory scan-shift-top SCAN_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb \
 	    SCAN_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory power || status=1; \
 	exit $$status

@@ -1,8 +1,8 @@
 name,figure,value
-hre_port,bench_busy_end_ns,6542.5
-hre_port,bench_busy_start_ns,6170.5
-hre_port,bench_idle_end_ns,7789
-hre_port,bench_idle_start_ns,7539
+hre_port,bench_busy_end_ns,7054.5
+hre_port,bench_busy_start_ns,6682.5
+hre_port,bench_idle_end_ns,8301
+hre_port,bench_idle_start_ns,8051
 hre_port,bench_latency_cycles,10
 hre_port,bench_latency_spread_cycles,0
 hre_port,bench_line_rate_pct,100
@@ -13,7 +13,7 @@ hre_port,excepted_endpoints,0
 hre_port,exceptions,2
 hre_port,hold_slack_ns,0.005521
 hre_port,period_ns,1
-hre_port,power_mw,20.8675
+hre_port,power_mw,20.6728
 hre_port,setup_slack_ns,0.007835
 hre_port,synth_cells,27017
 hre_port,timed_endpoints,27560

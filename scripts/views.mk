@@ -9,8 +9,8 @@ VIEWS_CORNERS  = slow typical fast
 VIEWS_MODES    = func shift
 VIEWS_OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 
-# The top's variant: base, or eco once the top's ECO gives a routed top
-VIEWS_TOP_VARIANT ?= base
+# The top after its hold ECO, as sign-off reads it
+VIEWS_TOP_VARIANT ?= eco
 VIEWS_TOP_SOURCE   = $(TOP_WORK)/results/asap7/kenton_hre/$(VIEWS_TOP_VARIANT)
 
 .PHONY: views views-port views-top views-check views-case

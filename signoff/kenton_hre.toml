@@ -9,11 +9,10 @@ patience = 4
 
 related_clocks = [["clk", "aclk"]]
 
-# The routed top; -D variant=eco reads the top after its hold ECO
-# (make top-eco), which keeps the synthesized netlist. The ECO is not yet
-# part of make signoff: it has not given a routed top (R19, R20).
+# The routed top after its hold ECO (make top-eco), which keeps the
+# synthesized netlist; -D variant=base reads the routed top before it
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/kenton_hre/results/asap7/kenton_hre/base/1_2_yosys.v"

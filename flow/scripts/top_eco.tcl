@@ -91,6 +91,15 @@ read_signoff_parasitics
 report_corner_slack "before the repair, on sign-off's parasitics"
 report_check_types -max_slew -max_capacitance -violators
 
+# A top that meets hold at every corner passes unchanged: the stage routes
+# every signal net again, which takes an hour and moves every slack
+set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
+if {$worst_hold >= 0} {
+  puts [format "top_eco: hold met at every corner on sign-off's parasitics (worst %.2f ps), the routed top passes unchanged" $worst_hold]
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 # Unchanged cells locked, so that only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
