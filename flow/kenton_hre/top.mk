@@ -102,6 +102,7 @@ TOP_BASE_RESULTS    = $(TOP_WORK)/results/asap7/kenton_hre/base
 TOP_ECO_RESULTS     = $(TOP_WORK)/results/asap7/kenton_hre/$(TOP_ECO_VARIANT)
 TOP_ECO_SIGNOFF     = $(CURDIR)/build/signoff/kenton_hre_route
 TOP_ECO_CORNERS     = slow typical fast
+TOP_ECO_SETUP_MARGIN = 10
 TOP_ECO_TYPICAL     = $$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/hre_port_typical.lib $$(SRAM_LIBS)
 
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -124,7 +125,8 @@ top-eco-only:
 	cp $(TOP_BASE_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS="$(TOP_ECO_CORNERS)" TYPICAL_LIB_FILES='$(TOP_ECO_TYPICAL)' \
-	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics
+	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	$(TOP_ECO_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
 	    RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final

@@ -91,11 +91,36 @@ read_signoff_parasitics
 report_corner_slack "before the repair, on sign-off's parasitics"
 report_check_types -max_slew -max_capacitance -violators
 
+# Setup misses are mended by Vt swaps alone, which keep every cell's
+# footprint and pins, so that no wire moves and no net needs routing. R22
+# missed by 5.3 ps on one endpoint of the core reset's fan-out.
+set worst_setup [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -max}]]
+if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
+  set swapped_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set swapped_before [$inst getName] [[$inst getMaster] getName]
+  }
+  log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  set swaps 0
+  foreach inst [$block getInsts] {
+    if {[dict get $swapped_before [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swaps
+    }
+  }
+  puts "top_eco: $swaps cells swapped to a faster Vt"
+  report_corner_slack "after the Vt swaps"
+}
+
 # A top that meets hold at every corner passes unchanged: the stage routes
 # every signal net again, which takes an hour and moves every slack
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
 if {$worst_hold >= 0} {
-  puts [format "top_eco: hold met at every corner on sign-off's parasitics (worst %.2f ps), the routed top passes unchanged" $worst_hold]
+  puts [format "top_eco: hold met at every corner on sign-off's parasitics (worst %.2f ps), no routing change" $worst_hold]
+  log_cmd filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
 }
