@@ -100,9 +100,13 @@ if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
   foreach inst [$block getInsts] {
     dict set swapped_before [$inst getName] [[$inst getMaster] getName]
   }
+  # The resizer's swaps report dirty nets to the global router, which
+  # crashes (signal 11 in addDirtyNet) unless an incremental session is open
+  log_cmd global_route -start_incremental
   log_cmd repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_last_gasp \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
     -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  log_cmd global_route -end_incremental
   set swaps 0
   foreach inst [$block getInsts] {
     if {[dict get $swapped_before [$inst getName]] ne [[$inst getMaster] getName]} {
