@@ -5,7 +5,7 @@
 
 POWER_WORK        = $(CURDIR)/build/power
 POWER_PORT_DESIGN ?= $(CURDIR)/build/hre_port/results/asap7/hre_port/lanes$(HEADER_LANES)_eco/6_final.odb
-POWER_TOP_DESIGN  ?= $(CURDIR)/build/kenton_hre/results/asap7/kenton_hre/base/6_final.odb
+POWER_TOP_DESIGN  ?= $(CURDIR)/build/kenton_hre/results/asap7/kenton_hre/eco/6_final.odb
 POWER_PORT_LEF    ?= $(CURDIR)/build/hre_port_abstract/results/asap7/hre_port/lanes$(HEADER_LANES)/hre_port.lef
 POWER_CASE        = $(POWER_WORK)/case
 

@@ -127,6 +127,10 @@ top-eco-only:
 	    CORNERS="$(TOP_ECO_CORNERS)" TYPICAL_LIB_FILES='$(TOP_ECO_TYPICAL)' \
 	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	if [ -f $(TOP_ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
+	    $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+	        ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS); \
+	fi
 	$(TOP_ECO_FLOW) do-6_report do-gds
 	$(TOP_ECO_FLOW) OR_ARGS=-gui run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_report.tcl \
 	    RUN_LOG_NAME_STEM=6_final_report REPORT_STAGE=6_final

@@ -122,10 +122,18 @@ if {$worst_setup < $::env(ECO_SETUP_MARGIN)} {
 set worst_hold [tcl::mathfunc::min {*}[lmap corner $::env(CORNERS) {sta::worst_slack -corner $corner -min}]]
 if {$worst_hold >= 0} {
   puts [format "top_eco: hold met at every corner on sign-off's parasitics (worst %.2f ps), no routing change" $worst_hold]
-  log_cmd filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # The incremental global routing around the swaps strips part of the
+  # wiring of the nets on a swapped cell (R22: two opens at sign-off), so the
+  # swaps are applied to the routed top in a session of their own
+  # (top_eco_swap.tcl), which keeps every wire
+  set file [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $file "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $file
   exit
 }
 
