@@ -482,33 +482,35 @@ below the registers' buffer and the gate. The partitions' branch is a designed t
 because the builder's tree put the eight partition clock pins 374 to 669 ps from the
 clock pin (R10). Each partition's clock pin lies at the middle of its north edge, so each
 column's two pins share one x, the north row's in the north strip and the south row's at
-the row channel. The router does not take a wire across a partition on M7: a north pin
-wire left to it went round its partition through the nearest column channel (about
-275 um in R12). The tree therefore runs along the row channel, where the clock pin
-enters, and climbs to the north strip only in the column channels between columns 0
-and 1 and between columns 2 and 3, as given in the following table. Every cell is a
+the row channel. No clock wire runs in a column channel, which has no rows for a
+repeater: R19 and R20 climbed there, and signal wires beside a climb changed its load
+after the trim (R19: 36.8 fF against 12.6 fF, the north pins of two columns 77 ps late at
+the fast corner). The tree splits in the east column, which has rows from the south
+strip to the north strip, as given in the following table. Every cell is a
 ``BUFx12_ASAP7_75t_L``, and no wire is longer than 70 um.
 
 ===========  ===========================  ============================================
 Level        Cells                        Placement
 ===========  ===========================  ============================================
-trunk        repeaters                    from the clock pin to the root, midway
+trunk        repeaters                    up the east column from the clock pin to the
+                                          split point, halfway between the row channel
+                                          and the north strip
+branches     1 buffer and repeaters each  from the split point, one up to the north
+                                          strip and one down to the row channel, of
+                                          equal length
+band trunk   repeaters in each band       west along the band to the root, midway
                                           between columns 1 and 2
-half         1 buffer and repeaters       from the root to the column channel of each
-                                          column pair
-south pins   1 buffer for each pair       in that channel at the row channel, driving
-                                          the pair's two south pins
-climb        repeaters                    up that channel to the north strip
-north pins   1 buffer for each pair       in the north strip, driving the pair's two
-                                          north pins
+half         1 buffer and repeaters       from the root to the point between the
+                                          columns of each pair
+pins         1 buffer for each pin        at the pin's x in its band
 ===========  ===========================  ============================================
 
-Each climb is a single 145 um wire, since the column channels have no rows for a
-repeater. Signal wires routed beside it change its load after the pins are trimmed (R19:
-36.8 fF against 12.6 fF for the other climb, and its north pins 77 ps late at the fast
-corner), so each climb carries a non-default rule of twice the width and four times the
-spacing on M4 to M7. The rule does not yet reach M2 and M3, where the router can still
-take a climb beside a signal wire (R20: the west climb on M3, 20.2 fF).
+The two bands' trees are alike buffer for buffer and wire for wire, so the north and
+south pins track each other at every corner (R21: pins 550 to 561 ps at the slow corner
+on sign-off's parasitics). Every net of the trunks keeps twice the minimum spacing on
+M2 to M7 at the minimum width; a rule of twice the width left M4.W.3 markers (R20). A
+trunk down the east column and west along the south strip feeds regional branches there,
+and is built only when the south strip holds top registers.
 
 The eight pins are then trimmed to the latest by ``BUFx2`` delay buffers at their own
 buffers (1.6 ps apart at the tree stage in R17), and the top's registers and gate are
@@ -525,8 +527,8 @@ read-data path into the master and on the idle detectors' receive registers. The
 registers outside the east column therefore hang on the partitions' tree: they are
 grouped by column and by band (north strip, row channel, south strip), and each group
 gets a branch of its own, whose root ``BUFx12_ASAP7_75t_L`` sits at the group's centre in
-its band and is driven from the column pair's net of the partitions' tree (the north
-strip's buffer for the north strip, the row channel's for the others). The tree builder
+its band and is driven from the column pair's net of the partitions' tree in the same
+band. The tree builder
 grows a small tree below each regional root, and the balance raises each regional branch,
 like the others, to the common target. Only the east column's registers stay on the
 registers' buffer at the clock pin.
@@ -564,7 +566,8 @@ The die holds two rows of four partitions. Column c (0 to 3, west to east) holds
 placed MY. From west to east the die has a 5 um margin, four partition columns with
 2 um channels between them and a 20 um column for the top logic. No signal runs between
 columns, because every bus crosses the rows, so the column channels only separate the
-partitions' power grids. From north to south the die has a 13 um strip for the receive
+partitions' power grids. They are blocked on M2 to M7 for the top's wiring; a net that
+joins two bands crosses a partition on M7 or runs through the east column. From north to south the die has a 13 um strip for the receive
 buffers and the north row's control wiring, the north row, a 12 um row channel that also
 carries the south row's control wiring, the south row and a 6.5 um strip for the
 core-side buffers. Receive pins lie on the north

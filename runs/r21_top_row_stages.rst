@@ -76,13 +76,16 @@ clocks       port skew 29.8 ps slow, 7.8 ps typical, 11.8 ps fast (49.6 ps fast)
              clock slew 47.5 ps
 drc          0 markers (2 of M4.W.3)
 crossings    0 unlisted (8); constrained: 0 unconstrained endpoints (8)
-ir           VDD 0.96%, VSS 0.78% (1.33%, 1.50%)
+ir           VDD 0.96%, VSS 0.78%, without the partitions' power (below)
 ===========  ==================================================================
 
 The partition's own run in the same build folder passed every check but record: the
 testbench's workload phases start 512 ns later, since a table access now takes two
 cycles more each way, and the record still held R18's times. It is run again with
-``--record``, and the levels check of the top follows it.
+``--record``, and the levels check of the top follows it. Without a passing run of the
+partition, the top's power check counted no power in the partitions (8.9 mW against
+174 to 175 mW with it, R20 and R22), so this run's IR drop figures are low and stand for
+nothing; R22 reads 1.31% and 1.48% with the partitions' power.
 
 3 Cause
 =======

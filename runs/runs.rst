@@ -38,6 +38,12 @@ R19    kenton_hre, regional tree     routing       -124.9    -2,187       -102 (
 R19    kenton_hre, regional tree     sign-off RC   -140.0    --           -57.4 (5) --        --     168,140 die
 R20    kenton_hre, climb rule        routing       -115.8    -1,231       -102 (2)  0         0      168,140 die
 R20    kenton_hre, climb rule        sign-off      -130.9    -2,163       -36.0     --        2      168,140 die
+R21    kenton_hre, row stages        global route  -9.8 (6)  --           --        0         --     168,140 die
+R21    kenton_hre, row stages        sign-off      -43.7     -481         +6.4      --        0      168,140 die
+R21    hre_port, again with record   sign-off      +7.8      0            +5.5      --        0      17,748 die
+R21    both levels, flat             flat timing   -64.5     -603         +18.5 (7) --        --     --
+R22    kenton_hre, repair margins    sign-off      -5.3      -5           +7.3      --        0      168,140 die
+R23    kenton_hre, R22 after ECO     sign-off      +10.9     0            +7.3      --        0      168,140 die
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -46,3 +52,5 @@ R20    kenton_hre, climb rule        sign-off      -130.9    -2,163       -36.0 
 (4) At the tree stage.
 (5) Sign-off's extracted parasitics read by the ECO stage, both modes at once; no
     sign-off run.
+(6) The flow's repair after global routing, on its estimates.
+(7) Mode func at the slow corner only; the other runs of ``make flat`` did not start.

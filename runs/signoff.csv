@@ -18,23 +18,23 @@ hre_port,setup_slack_ns,0.007835
 hre_port,synth_cells,27017
 hre_port,timed_endpoints,27560
 hre_port,wire_length_um,353291
-kenton_hre,bench_busy_end_ns,6542.5
-kenton_hre,bench_busy_start_ns,6170.5
-kenton_hre,bench_idle_end_ns,7789
-kenton_hre,bench_idle_start_ns,7539
+kenton_hre,bench_busy_end_ns,7054.5
+kenton_hre,bench_busy_start_ns,6682.5
+kenton_hre,bench_idle_end_ns,8301
+kenton_hre,bench_idle_start_ns,8051
 kenton_hre,bench_latency_cycles,10
 kenton_hre,bench_latency_spread_cycles,0
 kenton_hre,bench_line_rate_pct,100
-kenton_hre,cell_area_um2,3441.52
+kenton_hre,cell_area_um2,3589.84
 kenton_hre,core_area_um2,166285
 kenton_hre,die_area_um2,168142
 kenton_hre,excepted_endpoints,8
 kenton_hre,exceptions,4
-kenton_hre,hold_slack_ns,-0.035954
+kenton_hre,hold_slack_ns,0.007276
 kenton_hre,max_delays_ns,1
 kenton_hre,period_ns,1
-kenton_hre,power_mw,175.179
-kenton_hre,setup_slack_ns,-0.130905
-kenton_hre,synth_cells,14412
-kenton_hre,timed_endpoints,38730
-kenton_hre,wire_length_um,439012
+kenton_hre,power_mw,174.251
+kenton_hre,setup_slack_ns,0.010913
+kenton_hre,synth_cells,14855
+kenton_hre,timed_endpoints,39594
+kenton_hre,wire_length_um,428384

@@ -9,140 +9,122 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions, run R20](runs/images/kenton_hre_6_final_r20.png)
+![Routed top level with all eight partitions, run R22](runs/images/kenton_hre_6_final_r22.png)
 
-The design is **not signed off**. The partition `hre_port` is signed off: its whole
-sign-off run on its routed database after the hold ECO ends `SIGNOFF PASS` (R14, and
-again from a clean checkout in R18 and in R20's build folder). The top `kenton_hre` is
-routed with 0 DRT violations and written to GDS with all eight partitions on the frozen
-RTL (R20). Its whole sign-off run passes LVS, IR drop and every clock check; setup,
-hold, slew, DRC (2 markers from the climbs' wide rule), crossings and unconstrained
-endpoints miss, each listed in `signoff/pending`, and the run ends `SIGNOFF OPEN`
-(R20). `make signoff` has run from a clean checkout to its end (R18, commit
-`5382553`); the flow at this commit differs from R18's in the top's clock tree and
-repair margins (R19, R20). The RTL is frozen at commit `e77faf3` (see Status).
+The design is **not signed off**. Both levels now end `SIGNOFF PASS` in the machine's
+`signoff` command: the partition `hre_port` on its routed database after its hold ECO
+(R21, 28 checks, and R14, R18 before it), and the top `kenton_hre` with all eight
+partitions on R22's routed top after its ECO (R23, 29 checks, recorded). Two things stand
+between this and a signed-off design: flat timing of all nine netlists fails on the core
+reset's fan-out into the partitions and on partition-to-partition skew (below), and the
+chain of stages that gave R23 has run piece by piece in a build folder of its own, not
+as one `make signoff` from a clean checkout at this commit.
 
 ## Targets and results
 
 The figures below come from the runs named in the last column. Partition figures come
-from its whole sign-off run on the routed database after its hold ECO (R14), made again
-from a clean checkout in R18 with the same slacks and IR drop. Top figures come from the
-top's whole sign-off run on the routed top of R20 (commit `210c478`, the frozen RTL);
-flat timing, scan shift, SLVT share, channels and power come from `make signoff` on a
-clean checkout of `5382553` (R18, whose top flow lacks R19's and R20's clock-tree
-changes). Slow corner for setup, fast corner for hold, 5% derates and the
-specification's uncertainty. Figures that rest on the SRAMs' typical-only views are
-estimates.
+from its whole sign-off run on its routed database after its hold ECO, made again with
+`--record` in R21's build folder (`SIGNOFF PASS`, 28 checks; the partition's RTL and
+flow are R18's). Top figures come from R23, the whole sign-off run of R22's routed top
+after its ECO (commit `caa2915`). Slow corner for setup, fast corner for hold, 5%
+derates and the specification's uncertainty. Figures that rest on the SRAMs'
+typical-only views are estimates. `make signoff` has not run from a clean checkout at
+this commit (R18 is the last one, at `5382553`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R14 |
-| Hold, partition, fast corner | >= 0 | +5.5 ps | R14 |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | R18 (clean checkout), R20's build folder |
+| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R21 (partition run), R14, R18 |
+| Hold, partition, fast corner | >= 0 | +5.5 ps | R21 (partition run), R14, R18 |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R21 (partition run, `--record`) |
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
-| Core clock, top, setup | 1.0 GHz | -130.9 ps, 66 endpoints, 2.16 ns in all (the table stations' read data into the table master, and the broadcast back); R18: -130.5 ps, 121 endpoints, 5.70 ns | R20 |
-| Hold, top | >= 0 | -36.0 ps at the fast corner (1,114 endpoints, receive inputs into the west columns' north partitions), -9.8 ps at the typical corner (38), met at the slow corner | R20 |
-| Full sign-off run, top | SIGNOFF PASS | SIGNOFF OPEN: 24 checks passed, clocks, LVS and IR among them; open (pending): slack, electrical, drc (2 markers of M4.W.3 on the east climb's wide rule), crossings, constrained. A first run on the same database ended FAIL through stale pending rows and a partition report replaced during the run (R20 record) | R20, with `--record` |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.33%, VSS 1.50%; R18: VDD 1.33%, VSS 1.49%, with the south strip's rail mended by the grid halo (R17: VSS 23.6%) | R20 |
-| Flat timing across both levels | met | mode func: setup -154.6 ps (slow), hold -63.7 ps (fast), -38.0 ps (slow); mode shift: setup +20.9 ps, hold +9.4 ps (slow), hold -54.8 ps (fast); partition-to-partition skew 39 to 80 ps (bar 30 ps) | R18, `make flat` |
+| Core clock, top, setup | 1.0 GHz | +10.9 ps (core reset into the idle detector of port 2), typical +185.1 ps, fast +283.7 ps; R22 before its ECO: -5.3 ps on one endpoint; R20: -130.9 ps over 66 | R23, R22 |
+| Hold, top | >= 0 | +13.9 ps slow, +15.0 ps typical, +7.3 ps fast; R20: -36.0 ps fast | R23 |
+| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit (worst 0.284 ns); R20: 84 to 102 pins over | R23 |
+| Port skew and clock slew, top | 50 ps, 60 ps | port skew 31.7 ps slow, 12.3 ps typical, 6.4 ps fast (R20: 49.6 ps fast); clock slew 48.3 ps | R23 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (R22 before its ECO: 27 passed, setup -5.3 ps on one endpoint) | R23, with `--record` |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.31%, VSS 1.48%, with 174.3 mW in the block | R23 |
+| DRC, top | 0 markers | 0 markers of 258 rules (R20: 2 of M4.W.3) | R23 |
+| Top wires in the column channels | none | 0 in each of the six channels (R20: 208 nets); the crossings run on M7 over the partitions or in the east column | `make channel-wires` on R22's ECO top |
+| Flat timing across both levels | met | mode func, slow corner: setup -64.5 ps (the core reset into `u_port1`'s reset register), hold +18.5 ps; partition-to-partition skew 33.2 to 35.4 ps (bar 30 ps); the other modes and corners did not run, because `make flat` stops at the first failing run | R21, `make flat` |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
-| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization` |
-| SLVT share | at most 32% | 16.0% in the partition, 7.7% in the top's own cells, 15.2% over the whole design | `make slvt` on R18 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` on R18 |
-| Die aspect ratio | about 2:1 | 564.084 x 298.080 um, 1.89 | `make channels` |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% | R14, and `make function-port` at `e77faf3` |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3% and 95% | R17, R18, R20 |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R14, R17 |
-| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` at `e77faf3` |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | 1,528 or 1,529 in each of 4 partition chains; top 1,400, 1,401 and 128; all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top` on R18 |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 4.87% (15.1 of 310.5 mW), routed partitions and routed top with extracted wires; R12 read 3.95% before the stations | `make power` on R18 |
+| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization` on R22's build |
+| SLVT share | at most 32% | 16.0% in the partition, 6.5% in the top's own cells, 15.1% over the whole design | `make slvt` on R22's ECO top |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` on R22's ECO top |
+| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R21 and R23 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% (survivors 18, 98, 101, 108) | R21 (partition run) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R23, `make function-top` |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R14, `make function-top` |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` in CI |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top` on R22's ECO top |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.00% (15.6 of 311.6 mW), routed partitions and R22's ECO top with extracted wires | `make power` on R22's ECO top (R23) |
 
 ## Status
 
-**RTL freeze: commit `e77faf3`.** The RTL of both levels is frozen there, and the die
-outline with it (564.084 x 298.080 um, two rows of four, channels of 2.04 and 11.976 um,
-partitions at 47.01% utilization). Its last changes were made for R17, each for a
-failing report: a table station beside each partition's control pins (R12: read-data OR
-bus -425 ps, table broadcast -220 ps), the event wires registered before the counters
-(R12: -161 ps) and each south-row idle detector fed from the feedthrough valid in the
-row channel (R16: -351.6 ps at global routing); then each station's field registers
-made distinct, because synthesis had merged the eight stations into one (R17, first
-attempt). The misses left lie in the top's clock tree, routing and repair (below).
-Grouping the read-data OR tree by row, one remedy for the stations' paths (R19), would
-change the RTL and end the freeze; it has not been made.
+The RTL was frozen at commit `e77faf3` and changed once after it, for R19's and R20's
+failing reports (Kenton-HRE design review, rows D4 and D5): a table row stage for each
+partition row in the east column, so that every table wire runs along one band, and
+bit 10 of every route field tied at the core pins in the top. The partition's RTL is
+unchanged since the freeze, and so is the die outline (564.084 x 298.080 um, two rows of
+four, channels of 2.04 and 11.976 um).
 
 Closed:
-- Specification, interface specification and design review (`doc/`), with the clock
-  tree structure, the die as built, the table stations and the bus plan of every port.
+- Specification, interface specification, integration notes and design review (`doc/`).
 - Reference model, vectors and the self-checking testbench, written from the
-  specification.
-- Full-size RTL of both levels at HEADER_LANES = 2, frozen at `e77faf3`.
-- Designed clock trees at both levels: every clock gate in a root cluster at the clock
-  pin and branches balanced in the partition (R05); at the top a designed tree for the
-  eight partition clock pins that climbs in the column channels, and from R19 the top's
-  registers outside the east column on regional branches of that tree, one for each
-  column and band. R20's sign-off passes every clock check, port skew and clock slew
-  among them (R18: port skew 136 ps, clock slew 217 ps).
-- Scan chains at both levels (top chains of 1,400, 1,401 and 128) and a shift simulation
-  through all 35 chains of the routed top with the routed partition in every instance
-  (R18).
-- Partition routed, filled and written to GDS, its hold ECO (`make port-eco`, R14) and
-  its hand-off views (`make port-views`: GDS, LEF, Liberty for each corner, netlist,
-  SPEF and SDC). Its whole sign-off run ends `SIGNOFF PASS` (R14, R18).
-- Top routed with 0 DRT violations, filled and written to GDS with all eight partitions
-  on the frozen RTL (R17, R18, R19, R20). IR drop within its limit since R18.
-- `make signoff` from a clean checkout, run to its end at `5382553` (R18, second run,
-  on an empty build folder): the partition ends `SIGNOFF PASS` (29 checks), the top
-  `SIGNOFF OPEN` with 25 checks passed and every miss pending, and every project check
-  ran (flat timing fails, as listed). The flow at this commit differs from it in the top
-  only: regional register branches (R19), a 15% slew and capacitance margin in the
-  repairs (R19), and the climbs' wide rule (R20); R19 and R20 ran the top's stages of
-  it (`make top-eco`) on R18's partition, not a clean `make signoff`.
-- Flat timing of both levels in every mode at both corners, and project checks for SLVT
-  share, utilization, channels, latency on every port, skew at partition-to-partition
-  paths and the idle-to-full power ratio, each shown failing on a bad input.
+  specification; the AXI, table and reset tests pass unchanged with the row stages.
+- Full-size RTL of both levels at HEADER_LANES = 2.
+- Partition routed, filled, written to GDS, hold ECO and views; its whole sign-off run
+  ends `SIGNOFF PASS` (R14, R18, R21).
+- Top: the table paths (R20: -130.9 ps) closed by the row stages; the column channels
+  blocked on M2 to M7, with 0 top wires in them, and M7 over the partitions opened to
+  the global router (its range taken to M8 at no capacity); the partitions' tree split
+  in the east column into equal north-strip and row-channel branches, with no clock wire
+  in a column channel; the climbs' rule and its DRC markers gone; the constant route bit
+  tied in the top, so that every endpoint is constrained and every crossing listed.
+- Top repairs to a 40 ps setup margin and a 20% slew and capacitance margin (R22).
+- The top's ECO, timed on sign-off's SS, TT and FF parasitics, in `make layout` and
+  `make signoff`: setup misses are mended by Vt swaps applied to the routed top without
+  touching a wire, and hold, if it misses, by delay cells with every signal net routed
+  again (on R20's top: 1,663 delay cells, 0 routing violations, DRT-1231 gone; hold at
+  the fast corner fell from 1,114 to 46 failing endpoints).
+- Hand-off views of both levels (`make views`, in `make signoff`), read back in
+  OpenROAD at every mode and corner (`VIEWS PASS` on R20's databases).
+- Project checks for SLVT share, utilization, channels, top wires in the column
+  channels, latency, flat timing with partition-to-partition skew, and the power ratio,
+  each shown failing on a bad input.
 
-Open (each miss of the top's sign-off run is listed in `signoff/pending`):
-- Top setup, -130.9 ps at the slow corner (R20, 66 endpoints, 2.16 ns in all; R18:
-  121 endpoints, 5.70 ns): the table stations' read data into the table master and the
-  table broadcast into the stations. Two causes remain (R19 and R20 records). The climbs
-  of the partitions' tree, single 145 um wires in the column channels, where no repeater
-  can stand, take on the load of signal wires routed beside them, which the trim at the
-  tree stage cannot see: in R19 the east climb read 36.8 fF against 12.6 fF for the west
-  one and clocked the east north partitions and stations 77 ps late at the fast corner.
-  In R20 the wide, spaced rule held the east climb to 15.8 fF, but the router took the
-  west climb down to M3, below the rule (M4 to M7), beside a signal wire (20.2 fF). And
-  the read-data OR tree and the table broadcast mix north and south stations in one gate
-  or net, so that their wires cross between the north strip and the row channel through
-  the column channels, 140 to 190 um with no repeater, 164 to 205 ps each. Next: the
-  rule on M2 to M7 at the minimum width, and the broadcast and the OR tree split by row
-  as far as the east column.
-- Top hold, -36.0 ps at the fast corner (1,114 endpoints) and -9.8 ps at the typical
-  corner (38), R20: receive inputs into the west columns' north partitions, whose clock
-  pins arrive about 40 ps after the others at the fast corner (the west climb, above).
-  The top's hold ECO (`make top-eco`, timed on sign-off's parasitics) has not yet given
-  a routed top: in R19 its slew repair read new nets without parasitics and made slews
-  up to 1.3 ns; in R20, hold only, its detailed routing stopped with DRT-1231 on a pin of
-  a net that it had not touched. It is left out of `make signoff` until it works.
-- Top DRC: 2 markers of M4.W.3 (R20) where the east climb meets its north-strip buffer:
-  the climb's rule doubles the width, and the deck bars a vertical M4 piece of an even
-  multiple of the minimum width. Next run: the rule's width at the minimum.
-- Slew over the limit on 84 to 102 top pins (worst 0.545 ns, R20; R18: 137 to 148), on
-  the same column-channel crossings.
-- The constant route bit `core_route[10]` has no arc in the partition's view, which
-  leaves 8 top endpoints unconstrained and 8 crossings unlisted (pending).
-- R20's port skew passes at the fast corner by 0.4 ps (49.6 ps against 50 ps, at a
-  west north port behind the west climb): the climb fix above is needed to keep it.
-- Surviving mutants: partition 18, 98, 101 and 108, top 19, 28 and 97. No test from the
-  pins within the specification was found for them: the reset terms 18 (partition) and
-  19 (top, the partition's `rewrite_valid`) are hidden by the resets that follow them,
-  98 shows only with a reset pulse shorter than the specification's two cycles, 101 is
-  masked by the data qualifier, top 28 needs 2^42 events and top 97 is equivalent at
-  the pins (the master's fields are stable for two cycles before an access starts). 108
-  (the reset term of the registered `tbl_err`) could be caught by a bench at the
-  partition level, which the configuration does not have.
+Open:
+- Flat timing (R21, the only flat run at this flow so far; mode func at the slow corner,
+  after which `make flat` stopped): setup -64.5 ps, worst on the core reset from
+  `u_core_reset.release_shift[3]` in the east column into `u_port1`'s reset register,
+  and partition-to-partition skew of 33.2 to 35.4 ps between each north partition's core
+  bus and its south partition (bar 30 ps). The reset reaches every core-domain register
+  and all eight partitions in one cycle from one register, across the die, and its launch
+  and capture branches part at the clock pin, so the 5% derates cost about 85 ps on it;
+  the fix in view is a copy of the reset's last release stage beside each port. The skew
+  lies inside the partition, between its core-side output registers and its feedthrough
+  input registers.
+- `make signoff` from a clean checkout at this commit has not run; R18 (`5382553`) is
+  the last. The top's ECO, the views and the power ratio are new in it.
+- The eight partition clock pins are trimmed at the tree stage on placement parasitics,
+  not on extracted ones; on sign-off's parasitics they lie within 11 ps of each other at
+  the slow corner (R21).
+- The top's ECO mends hold by delay cells with every signal net routed again; on R20's
+  top that left 46 fast-corner hold endpoints (the receive valid and ft_in[16x to 25x]
+  inputs, which it does not buffer) and made 9 more setup endpoints miss. R21 to R23
+  met hold without it.
+- The hand-off views have been read back on R20's databases only; they are rebuilt by
+  `make views` on the final databases.
+- Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
+  follow them or show only with a reset pulse shorter than the specification's two
+  cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
+  `tbl_err`) is equivalent at the die pins: `tbl_err` differs only in a reset cycle in
+  which `tbl_ack` is 0, it passes the station and the row stage beside `tbl_ack` with the
+  same reset, and the table master reads it only as `tbl_ack & tbl_err` of the same
+  partition. Top: 29 (bit 42 of a counter's snapshot stuck at 0) needs 2^42 events; 98
+  (the master's broadcast enable inverted) is equivalent at the pins, because the
+  access fields are held stable from before an access starts to its end.
 
 ## Tools
 
@@ -156,14 +138,14 @@ KLayout and Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test; four-state reset check; testbench, coverage and mutants at both levels; latency on every port; partition flow through placement with the floorplan, SLVT and utilization checks and the scan shift simulation; top synthesis and floorplan with the channel check; early sign-off of both levels; the failing case of every project check |
-| `make signoff` | Both levels from a clean checkout to GDS, their full sign-off runs, flat timing, the target checks and the top's scan shift on the final databases |
-| `make layout` | Both levels to GDS, and the partition's hand-off views |
+| `make signoff` | Both levels from a clean checkout to GDS with the top's ECO, their full sign-off runs, flat timing, the target checks, the channel-wire count, the top's scan shift and the power ratio on the final databases, and the hand-off views |
+| `make layout` | Both levels to GDS, the partition's hand-off views and the top's ECO |
 | `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
 | `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the hold ECO on the routed partition, which the views and the top read |
-| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | The top to a stage; `top-eco` repairs hold on the routed top with sign-off's parasitics, in the variant `eco` (`top-eco-only` starts from the routed top on hand; sign-off reads it with `-D variant=eco`); it is not part of `make signoff`, since it has not yet given a routed top (R19, R20) |
+| `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | The top to a stage; `top-eco` times the routed top on sign-off's parasitics at three corners and writes the variant `eco`, which sign-off reads by default: setup misses are mended by Vt swaps without touching a wire, hold misses by delay cells with every signal net routed again (`top-eco-only` starts from the routed top on hand; `-D variant=base` reads the top before it) |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
-| `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels` | One project check; each has a `-case` target that must fail |
+| `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels`, `make channel-wires` | One project check; each has a `-case` target that must fail (`channel-wires` counts the top's routed nets in each column channel) |
 | `make scan-shift`, `make scan-shift-top` | Shift through every chain of the partition, or of the top with all eight partitions |
 | `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at both corners, with skew at partition-to-partition paths |
 | `make views`, `make views-case` | Hand-off views of both levels from their final databases in `build/views` (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode), read back in OpenROAD at every mode and corner; the case must fail on a top LEF without one pin |
