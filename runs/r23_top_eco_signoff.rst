@@ -60,7 +60,11 @@ power ratio      5.00% (15.6 of 311.6 mW, typical corner, workload phases)
 ======
 
 The top and the partition each end ``SIGNOFF PASS``, but the design is not signed off:
-flat timing of all nine netlists is checked by ``make flat`` (see the README for its
-figures), and this chain of stages has not run as one ``make signoff`` from a clean
+flat timing of all nine netlists (``make -k flat`` on R23's sign-off folders) fails in
+mode func: setup -20.0 ps at the slow corner on the core reset from
+``u_core_reset.release_shift[3]`` into ``u_port0``'s reset register (2 endpoints), hold
+-15.4 ps at the fast corner on ``rx7_valid`` into ``u_port6``'s feedthrough valid
+register, and partition-to-partition skew of 38.8 to 49.1 ps (slow) and 30.3 to 39.8 ps
+(fast) against the 30 ps bar. Mode shift passes at both corners. And this chain of stages has not run as one ``make signoff`` from a clean
 checkout. The ECO session reads the fast hold 2.5 ps lower than sign-off (4.77 against
 7.28 ps), because it loads the three corners in one session.

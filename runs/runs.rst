@@ -44,6 +44,7 @@ R21    hre_port, again with record   sign-off      +7.8      0            +5.5  
 R21    both levels, flat             flat timing   -64.5     -603         +18.5 (7) --        --     --
 R22    kenton_hre, repair margins    sign-off      -5.3      -5           +7.3      --        0      168,140 die
 R23    kenton_hre, R22 after ECO     sign-off      +10.9     0            +7.3      --        0      168,140 die
+R23    both levels, flat             flat timing   -20.0     -26          -15.4     --        --     --
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.

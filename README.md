@@ -15,8 +15,9 @@ The design is **not signed off**. Both levels now end `SIGNOFF PASS` in the mach
 `signoff` command: the partition `hre_port` on its routed database after its hold ECO
 (R21, 28 checks, and R14, R18 before it), and the top `kenton_hre` with all eight
 partitions on R22's routed top after its ECO (R23, 29 checks, recorded). Two things stand
-between this and a signed-off design: flat timing of all nine netlists fails on the core
-reset's fan-out into the partitions and on partition-to-partition skew (below), and the
+between this and a signed-off design: flat timing of all nine netlists fails in mode func on the
+core reset's fan-out into the partitions, one receive hold path and partition-to-partition
+skew (below), and the
 chain of stages that gave R23 has run piece by piece in a build folder of its own, not
 as one `make signoff` from a clean checkout at this commit.
 
@@ -45,7 +46,7 @@ this commit (R18 is the last one, at `5382553`).
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.31%, VSS 1.48%, with 174.3 mW in the block | R23 |
 | DRC, top | 0 markers | 0 markers of 258 rules (R20: 2 of M4.W.3) | R23 |
 | Top wires in the column channels | none | 0 in each of the six channels (R20: 208 nets); the crossings run on M7 over the partitions or in the east column | `make channel-wires` on R22's ECO top |
-| Flat timing across both levels | met | mode func, slow corner: setup -64.5 ps (the core reset into `u_port1`'s reset register), hold +18.5 ps; partition-to-partition skew 33.2 to 35.4 ps (bar 30 ps); the other modes and corners did not run, because `make flat` stops at the first failing run | R21, `make flat` |
+| Flat timing across both levels | met | mode func: setup -20.0 ps at the slow corner (2 endpoints, the core reset from `u_core_reset.release_shift[3]` into `u_port0`'s reset register), hold -15.4 ps at the fast corner (`rx7_valid` into `u_port6`'s feedthrough valid register), partition-to-partition skew 38.8 to 49.1 ps slow and 30.3 to 39.8 ps fast (bar 30 ps); mode shift passes at both corners (skew 21.4 and 17.2 ps). R21: setup -64.5 ps | R23, `make -k flat` |
 | Line rate, sustained workload | 100% | 100% | bench run `workload` |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
@@ -95,16 +96,17 @@ Closed:
   each shown failing on a bad input.
 
 Open:
-- Flat timing (R21, the only flat run at this flow so far; mode func at the slow corner,
-  after which `make flat` stopped): setup -64.5 ps, worst on the core reset from
-  `u_core_reset.release_shift[3]` in the east column into `u_port1`'s reset register,
-  and partition-to-partition skew of 33.2 to 35.4 ps between each north partition's core
-  bus and its south partition (bar 30 ps). The reset reaches every core-domain register
-  and all eight partitions in one cycle from one register, across the die, and its launch
-  and capture branches part at the clock pin, so the 5% derates cost about 85 ps on it;
-  the fix in view is a copy of the reset's last release stage beside each port. The skew
-  lies inside the partition, between its core-side output registers and its feedthrough
-  input registers.
+- Flat timing of all nine netlists (R23, `make -k flat`): mode func misses setup by
+  20.0 ps at the slow corner on the core reset from `u_core_reset.release_shift[3]` in
+  the east column into the partitions' reset registers, and hold by 15.4 ps at the fast
+  corner on `rx7_valid` into `u_port6`'s feedthrough valid register; the
+  partition-to-partition skew between each north partition's core bus and its south
+  partition is 30 to 49 ps against the 30 ps bar. Mode shift passes. The reset reaches
+  every core-domain register and all eight partitions in one cycle from one register
+  across the die, and its launch and capture branches part at the clock pin, so the 5%
+  derates cost about 85 ps on it; the fix in view is a copy of the reset's last release
+  stage beside each port. The skew lies inside the partition, between its core-side
+  output registers and its feedthrough input registers, and needs the partition's tree.
 - `make signoff` from a clean checkout at this commit has not run; R18 (`5382553`) is
   the last. The top's ECO, the views and the power ratio are new in it.
 - The eight partition clock pins are trimmed at the tree stage on placement parasitics,
