@@ -101,11 +101,16 @@ port-eco: port-final
 	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
-# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-PORT_VIEWS = $(CURDIR)/build/views/hre_port
+# Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.
+# The timing views read sign-off's extracted parasitics of the ECO's
+# database, which a parasitics-only sign-off run writes first.
+PORT_VIEWS         = $(CURDIR)/build/views/hre_port
+PORT_VIEWS_SIGNOFF = $(CURDIR)/build/signoff/hre_port_views
 
 port-views: port-eco
-	$(MAKE) --no-print-directory port-abstract ABSTRACT_STAGE=6_final ABSTRACT_SOURCE=$(PORT_ECO_RESULTS)
+	signoff run signoff/hre_port.toml --only parasitics --out $(PORT_VIEWS_SIGNOFF)
+	$(MAKE) --no-print-directory port-abstract ABSTRACT_STAGE=6_final ABSTRACT_SOURCE=$(PORT_ECO_RESULTS) \
+	    ABSTRACT_SPEF_DIR=$(PORT_VIEWS_SIGNOFF)/parasitics
 	rm -rf $(PORT_VIEWS)
 	mkdir -p $(PORT_VIEWS)
 	cp $(PORT_ECO_RESULTS)/6_final.{gds,v,sdc,spef} $(PORT_VIEWS)/
@@ -169,10 +174,19 @@ signoff-port:
 signoff-top:
 	signoff run signoff/kenton_hre.toml
 
-# Every step runs, and the target fails if any of them failed
-signoff: layout
+# Every step runs, and the target fails if any of them failed. The
+# partition's sign-off runs beside the top's layout, which needs only the
+# partition's views; the top's sign-off waits for both.
+SIGNOFF_PORT_LOG = $(CURDIR)/build/signoff_port.log
+
+signoff: port-views
+	mkdir -p $(dir $(SIGNOFF_PORT_LOG))
 	status=0; \
-	$(MAKE) --no-print-directory signoff-port || status=1; \
+	$(MAKE) --no-print-directory signoff-port > $(SIGNOFF_PORT_LOG) 2>&1 & port=$$!; \
+	$(MAKE) --no-print-directory top-eco || layout=1; \
+	wait $$port || status=1; \
+	cat $(SIGNOFF_PORT_LOG); \
+	if [ -n "$$layout" ]; then echo "signoff: the top's layout failed"; exit 1; fi; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -182,7 +196,8 @@ signoff: layout
 .PHONY: final-checks
 final-checks:
 	status=0; \
-	$(MAKE) --no-print-directory -k flat || status=1; \
+	$(MAKE) --no-print-directory -k -j3 flat FLAT_THREADS=2 || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb \
 	    TARGETS_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory channel-wires CHANNEL_WIRES_DEF=$(TOP_ECO_RESULTS)/6_final.def || status=1; \
@@ -235,6 +250,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 scan-shift-case
 	$(MAKE) --no-print-directory -j1 early-port
 	$(MAKE) --no-print-directory -j1 port-abstract
+	$(MAKE) --no-print-directory -j1 port-abstract-case
 	$(MAKE) --no-print-directory -j1 channel-wires-case
 	$(MAKE) --no-print-directory -j1 slvt TARGETS_TOP_DB=
 	$(MAKE) --no-print-directory -j1 slvt-case

@@ -7,7 +7,7 @@ HEADER_LANES     ?= 2
 FLAT_WORK         = $(CURDIR)/build/flat
 FLAT_THREADS     ?= 2
 FLAT_SKEW_BAR_PS ?= 30
-FLAT_RUNS         = func-slow func-fast shift-slow shift-fast
+FLAT_RUNS         = func-slow func-typical func-fast shift-slow shift-typical shift-fast
 
 FLAT_STA = FLAT_SKEW_BAR_PS=$(FLAT_SKEW_BAR_PS) \
            sta -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/flat_timing.tcl

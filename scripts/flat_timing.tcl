@@ -32,7 +32,7 @@ proc fail {reason} {
 if {$flat(mode) ni {func shift}} {
     fail "unknown mode $flat(mode)"
 }
-if {$flat(corner) ni {slow fast}} {
+if {$flat(corner) ni {slow typical fast}} {
     fail "unknown corner $flat(corner)"
 }
 if {!$flat(development) && !$flat(propagated)} {
@@ -75,10 +75,10 @@ set flat(port_run) [setting FLAT_PORT_RUN $flat(root)/build/signoff/hre_port]
 set flat(top_netlist)  [setting FLAT_TOP_NETLIST  $flat(top_run)/layout/final.v]
 set flat(port_netlist) [setting FLAT_PORT_NETLIST $flat(port_run)/layout/final.v]
 
-# Sign-off names the ASAP7 corners after the Liberty files, SS and FF,
-# or WC and BC where the flow used those names
+# Sign-off names the ASAP7 corners after the Liberty files, SS, TT and
+# FF, or WC and BC where the flow used those names
 proc corner_spef {run} {
-    set names [dict get {slow {SS WC} fast {FF BC}} $::flat(corner)]
+    set names [dict get {slow {SS WC} typical {TT} fast {FF BC}} $::flat(corner)]
     foreach name $names {
         if {[file exists $run/parasitics/$name.spef]} {
             return $run/parasitics/$name.spef
@@ -99,8 +99,8 @@ foreach file [list $flat(top_netlist) $flat(port_netlist)] {
 # Libraries
 # ----------------------------------------------------------------------
 
-# The SRAM views are typical only and serve both corners
-set process [dict get {slow SS fast FF} $flat(corner)]
+# The SRAM views are typical only and serve every corner
+set process [dict get {slow SS typical TT fast FF} $flat(corner)]
 set libraries {}
 foreach vt {R L SL} {
     lappend libraries asap7sc7p5t_AO_${vt}VT_${process}_nldm_211120.lib.gz \

@@ -184,7 +184,11 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 # table stations and the event registers now cut.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired to a margin over the partition's views, whose scalar
+# constraints cannot show the partition's wires at the top's transitions:
+# on R23's top, flat timing read rx7_valid into u_port6 11 ps worse at the
+# fast corner than the top did on views with extracted parasitics.
+export HOLD_SLACK_MARGIN      = 20
 
 # Setup is repaired to a margin over the flow's estimates: in R21 the core
 # reset's fan-out to the row stages and the west idle detectors read -9.8 ps

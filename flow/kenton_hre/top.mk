@@ -26,6 +26,32 @@ ABSTRACT_CORNERS ?= slow typical fast
 ABSTRACT_SOURCE  ?= $(CURDIR)/build/hre_port/results/asap7/hre_port/lanes$(HEADER_LANES)
 ABSTRACT_WORK     = $(CURDIR)/build/hre_port_abstract
 ABSTRACT_RESULTS  = $(ABSTRACT_WORK)/results/asap7/hre_port/lanes$(HEADER_LANES)
+ABSTRACT_LOG      = $(ABSTRACT_WORK)/logs/asap7/hre_port/lanes$(HEADER_LANES)/generate_abstract.log
+
+# Views of the routed partition read sign-off's extracted parasitics of the
+# same database, the corner's own file in each session (SS, TT and FF for
+# slow, typical and fast). Without a SPEF the flow estimates the wires from
+# placement, which put the views' input constraints 70 ps off (R23's
+# views: setup -27 to +70 ps, hold -69 to +27 ps against extracted wires).
+ABSTRACT_SPEF_DIR ?=
+
+# The views are scalar: each input's setup is characterised at one input
+# transition (ps), its hold at none, so that both are safe below it. The
+# control inputs, which the top drives from its own logic, take that
+# transition as a limit in each view, which the top's repair meets and
+# sign-off's slew check reads (R23: the core reset reached u_port2 at
+# 197 ps and its first cell, a hold delay cell, took 238 ps in place of
+# 125). The receive and feedthrough inputs keep no limit: feedthrough
+# wires cross a column channel, where no repeater stands; flat timing
+# reads them at their own transition.
+ABSTRACT_INPUT_SLEW   = 60
+
+# The clock pin is characterised at the transition that the top's tree
+# delivers there (R23: 15 ps at the slow corner, 10 ps at the fast one);
+# with none, the views read the partition's tree up to 7 ps early.
+ABSTRACT_CLOCK_SLEW   = 15
+ABSTRACT_LIMITED_PINS = rst_n pipe_clk_en scan_en scan_in tbl_req tbl_write tbl_sel tbl_addr \
+                        tbl_wdata tbl_wstrb tbl_limit
 
 ABSTRACT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
@@ -34,15 +60,39 @@ ABSTRACT_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DONT_USE_CELLS="$(DONT_USE_CELLS)" ABSTRACT_SOURCE=$(ABSTRACT_STAGE) \
                 TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-.PHONY: port-abstract
+.PHONY: port-abstract port-abstract-case
 
 port-abstract: $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).odb
 	mkdir -p $(ABSTRACT_RESULTS)
+	rm -f $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).spef
 	cp $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).odb $(ABSTRACT_RESULTS)/
 	sed '/^set_driving_cell/d' $(ABSTRACT_SOURCE)/$(ABSTRACT_STAGE).sdc > $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).sdc
+	printf '%s\n' \
+	    '# Views: setup at $(ABSTRACT_INPUT_SLEW) ps of input transition, hold at none, clock at $(ABSTRACT_CLOCK_SLEW) ps (top.mk)' \
+	    'set_input_transition -max $(ABSTRACT_INPUT_SLEW) [delete_from_list [all_inputs] [get_ports clk]]' \
+	    'set_input_transition -min 0 [delete_from_list [all_inputs] [get_ports clk]]' \
+	    'set_input_transition $(ABSTRACT_CLOCK_SLEW) [get_ports clk]' \
+	    >> $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).sdc
 	for corner in $(ABSTRACT_CORNERS); do \
+	    if [ -n "$(ABSTRACT_SPEF_DIR)" ]; then \
+	        case $$corner in slow) spef=SS;; typical) spef=TT;; fast) spef=FF;; *) exit 1;; esac; \
+	        cp $(ABSTRACT_SPEF_DIR)/$$spef.spef $(ABSTRACT_RESULTS)/$(ABSTRACT_STAGE).spef || exit 1; \
+	    fi; \
 	    $(ABSTRACT_FLOW) CORNERS=$$corner do-generate_abstract || exit 1; \
+	    if [ -n "$(ABSTRACT_SPEF_DIR)" ] && ! grep -q '^read_spef ' $(ABSTRACT_LOG); then \
+	        echo "port-abstract: the $$corner view was written without the extracted parasitics"; exit 1; \
+	    fi; \
 	done
+	$(PYTHON_EXE) $(CURDIR)/scripts/port_lib_limits.py --limit $(ABSTRACT_INPUT_SLEW) \
+	    --pins '$(ABSTRACT_LIMITED_PINS)' $(foreach c,$(ABSTRACT_CORNERS),$(ABSTRACT_RESULTS)/hre_port_$(c).lib)
+
+# The limit script must refuse a view that already has its limits
+port-abstract-case:
+	mkdir -p $(ABSTRACT_WORK)/case
+	cp $(ABSTRACT_RESULTS)/hre_port_slow.lib $(ABSTRACT_WORK)/case/hre_port_slow.lib
+	! $(PYTHON_EXE) $(CURDIR)/scripts/port_lib_limits.py --limit $(ABSTRACT_INPUT_SLEW) \
+	    --pins '$(ABSTRACT_LIMITED_PINS)' $(ABSTRACT_WORK)/case/hre_port_slow.lib 2> $(ABSTRACT_WORK)/case/check.log
+	grep -q 'already has a max_transition' $(ABSTRACT_WORK)/case/check.log
 
 # ----------------------------------------------------------------------
 # Top kenton_hre
