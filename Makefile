@@ -168,11 +168,14 @@ layout: port-views
 
 # Full sign-off of both levels, then the project's own checks on the
 # final databases. The top's run needs the partition's report.
+# A whole run writes its figures to runs/signoff.csv
+SIGNOFF_ARGS ?= --record
+
 signoff-port:
-	signoff run signoff/hre_port.toml
+	signoff run signoff/hre_port.toml $(SIGNOFF_ARGS)
 
 signoff-top:
-	signoff run signoff/kenton_hre.toml
+	signoff run signoff/kenton_hre.toml $(SIGNOFF_ARGS)
 
 # Every step runs, and the target fails if any of them failed. The
 # partition's sign-off runs beside the top's layout, which needs only the
