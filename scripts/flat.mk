@@ -80,3 +80,53 @@ flat-skew-case:
 	grep -q '^Skew: u_port0 ft to u_port1 skew -' $(FLAT_WORK)/skew_case/flat.log
 	grep -q '^Skew: u_port0 core to u_port1 skew ' $(FLAT_WORK)/skew_case/flat.log
 	grep -q '^SKEW FAIL func slow: ' $(FLAT_WORK)/skew_case/flat.log
+
+# ----------------------------------------------------------------------
+# Interface groups and buses
+# ----------------------------------------------------------------------
+
+# The partition's interface groups and the bus plan's buses in flat
+# timing of mode func: setup and hold at the slow and fast corners, each
+# a session, reading the same sign-off folders as make flat. The target
+# fails if a group or bus has no constrained path or a worst path has no
+# top-level segment.
+FLAT_INTERFACE_RUNS = func-slow func-fast
+
+.PHONY: flat-interfaces $(addprefix flat-interfaces-,$(FLAT_INTERFACE_RUNS))
+
+flat-interfaces: $(addprefix flat-interfaces-,$(FLAT_INTERFACE_RUNS))
+
+$(addprefix flat-interfaces-,$(FLAT_INTERFACE_RUNS)): flat-interfaces-%:
+	mkdir -p $(FLAT_WORK)/interfaces
+	FLAT_WORK=$(FLAT_WORK)/interfaces FLAT_INTERFACES=1 $(call flat_run,$*) $(FLAT_STA) \
+	    > $(FLAT_WORK)/interfaces/$*.log || true
+	grep -q '^INTERFACES DONE .* .*' $(FLAT_WORK)/interfaces/$*.log
+	! grep -q '^INTERFACES FAIL' $(FLAT_WORK)/interfaces/$*.log
+	grep '^INTERFACE \|^BUS ' $(FLAT_WORK)/interfaces/$*.log
+
+# The same groups in the partition alone, on its sign-off netlist and
+# parasitics under its own constraints
+PORT_INTERFACE_CORNERS = slow fast
+
+.PHONY: port-interfaces $(addprefix port-interfaces-,$(PORT_INTERFACE_CORNERS))
+
+port-interfaces: $(addprefix port-interfaces-,$(PORT_INTERFACE_CORNERS))
+
+$(addprefix port-interfaces-,$(PORT_INTERFACE_CORNERS)): port-interfaces-%:
+	mkdir -p $(FLAT_WORK)/interfaces
+	PORT_CORNER=$* sta -no_splash -threads $(FLAT_THREADS) -exit $(CURDIR)/scripts/port_interfaces.tcl \
+	    | tee $(FLAT_WORK)/interfaces/port-$*.log
+	grep -q '^PORT INTERFACES DONE $*' $(FLAT_WORK)/interfaces/port-$*.log
+
+# The reports must fail on a group that names no pin (flat, on the
+# development netlists) and on a missing partition sign-off folder
+.PHONY: interfaces-case
+interfaces-case: $(FLAT_DEV_PORT)
+	mkdir -p $(FLAT_WORK)/interfaces_case
+	FLAT_WORK=$(FLAT_WORK)/interfaces_case FLAT_INTERFACES=1 \
+	  FLAT_INTERFACE_GROUPS='receive {rx_*} unknown {no_such_pin*}' \
+	  $(call flat_run,func-slow) $(FLAT_DEV_STA) > $(FLAT_WORK)/interfaces_case/flat.log || true
+	grep -q '^INTERFACES FAIL: group unknown has no pins' $(FLAT_WORK)/interfaces_case/flat.log
+	! PORT_RUN=$(FLAT_WORK)/interfaces_case/missing PORT_CORNER=slow \
+	  sta -no_splash -threads 1 -exit $(CURDIR)/scripts/port_interfaces.tcl > $(FLAT_WORK)/interfaces_case/port.log
+	grep -q '^PORT INTERFACES FAIL: missing ' $(FLAT_WORK)/interfaces_case/port.log

@@ -425,6 +425,16 @@ foreach {check delay} {setup max hold min} {
 source [file join [file dirname [info script]] clock_skew.tcl]
 
 # ----------------------------------------------------------------------
+# Interface groups and buses, on request
+# ----------------------------------------------------------------------
+
+if {[setting FLAT_INTERFACES 0]} {
+    foreach interfaces(delay) {max min} {
+        source [file join [file dirname [info script]] flat_interfaces.tcl]
+    }
+}
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
