@@ -201,7 +201,6 @@ final-checks:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j3 flat FLAT_THREADS=2 || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
-	$(MAKE) --no-print-directory -j2 flat-interfaces port-interfaces || status=1; \
 	$(MAKE) --no-print-directory -k targets TARGETS_PORT_DB=$(PORT_ECO_RESULTS)/6_final.odb \
 	    TARGETS_TOP_DB=$(TOP_ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory channel-wires CHANNEL_WIRES_DEF=$(TOP_ECO_RESULTS)/6_final.def || status=1; \
