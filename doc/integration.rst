@@ -332,9 +332,18 @@ The following points limit what the views show.
   estimate. Their power figures are estimates too.
 * The ASAP7 kit has no layout for these SRAMs, so their cells are empty in both GDS
   files (read from ``kenton_hre.gds``, R20 views).
-* The partition's Liberty is written from its routed database with wire parasitics
-  estimated from placement, since its abstract step finds no extracted SPEF (the step's
-  log, R20 views). The partition's arcs in the top's view rest on that estimate.
+* The partition's Liberty is written from its final database with the extracted
+  parasitics of a sign-off run on that database, the corner's own SPEF in each session.
+  Up to R23 the step found no SPEF and estimated the wires from placement, which put the
+  input constraints 27 ps to 70 ps off for setup and 69 ps to 27 ps off for hold.
+* The partition's Liberty is scalar: each input's setup is characterised at an input
+  transition of 60 ps and its hold at none, and the clock pin at 15 ps. The control
+  inputs (``rst_n``, ``pipe_clk_en``, ``scan_en``, ``scan_in``, ``tbl_*`` inputs) carry
+  60 ps as ``max_transition``, which the top's repair meets and its sign-off checks. The
+  receive and feedthrough inputs carry no limit, because the feedthrough wires cross a
+  column channel where no repeater stands; flat timing reads them at their own
+  transitions. On R23's top, a 197 ps transition at a partition's ``rst_n`` doubled the
+  delay of the delay cell behind the pin, which only flat timing showed.
 * The Liberty views carry no on-chip variation: writing the top's slow view with and
   without the SDC's derates gave the same figures (R20's database). The chip's derates
   apply to the block's arcs.

@@ -694,6 +694,42 @@ A partition-to-partition path leaves the source pin at most 1000 - 600 - 30 = 37
 after the clock, spends about 30 ps in the row channel and reaches the receiving pin
 at about 400 ps, within the 450 ps that the receiving partition assumes.
 
+The partition's interface groups, their budgets and the measured worst slack are given
+in the following table, in mode func, setup at the slow corner and hold at the fast
+corner. The partition alone is its sign-off netlist and extracted parasitics under its
+own constraints (``make port-interfaces``); flat timing is all nine netlists with
+their parasitics (``make flat-interfaces``), over the paths through the group's pins in
+all eight instances. Both come from run R24.
+
+================  ======  ================  ===============  ===============
+Group             Budget  Pins              Partition alone  Flat timing
+                                            setup / hold     setup / hold
+================  ======  ================  ===============  ===============
+receive           450 ps  ``rx_*``          +107.3 / +11.9   +24.3 / -3.8
+feedthrough in    450 ps  ``ft_in``         +82.5 / +12.2    +17.7 / -23.0
+control in        450 ps  ``rst_n``,        +26.1 / +13.3    +34.0 / +42.5
+                          ``pipe_clk_en``,
+                          ``tbl_*`` inputs
+scan in           450 ps  ``scan_in``       +217.9 / +12.1   +58.3 / +26.9
+core out          600 ps  ``core_*``        +92.7 / +31.3    +77.8 / +5.6
+feedthrough out   600 ps  ``ft_out``        +75.2 / +51.6    +53.3 / +22.0
+control out       600 ps  ``tbl_ack``,      +97.3 / +63.8    +570.2 / +36.8
+                          ``tbl_err``,
+                          ``tbl_rdata``,
+                          ``evt_status``
+scan out          600 ps  ``scan_out``      +170.9 / +60.6   +211.0 / +120.3
+================  ======  ================  ===============  ===============
+
+The minimum input budget of 0 ps does not hold at the top: a receive valid from a die
+pin reaches the feedthrough's valid register of a north partition, on the partition's
+free-running branch, up to 23 ps too early at the fast corner (R24).
+
+The partition's timing views are scalar. Each input's setup is characterised at an
+input transition of 60 ps and its hold at none, and the clock pin at 15 ps; the views
+are written from the final database with the extracted parasitics of a sign-off run on
+it, one corner a session. The control inputs carry the 60 ps as a limit in the views,
+which the top's repair meets and its sign-off checks.
+
 Hold inside the partition is closed last, on its routed database, by a delay cell
 beside each endpoint under 4 ps of hold slack at the fast corner, timed with the
 parasitics of a sign-off run on that database. The partition's views and GDS come from
@@ -776,6 +812,31 @@ Port  Processed   Receive bus                        Core-side bus              
 6     u_port6     north pins, M5                     F1 in u_port7, M5 and M6         9 + 1
 7     u_port7     F1 in u_port6, M5 and M6           south pins, M5                   1 + 9
 ====  ==========  =================================  ===============================  ======
+
+The delays measured on the routed top of run R24 (before its ECO) are given in the
+following table, from flat timing of all nine netlists with their parasitics in mode
+func (``make flat-interfaces``). For each bus and column it takes the worst setup path
+at the slow corner; the segment is its top-level part, from the pin that leaves the
+sending partition, station or die pin to the pin that enters the receiving one. The
+range covers the four columns.
+
+==============================  =====================  ===========  ==========
+Bus                             Segment, slow corner   Setup, slow  Hold, fast
+==============================  =====================  ===========  ==========
+rx(2c), die pin to u_port(2c)   103.1 to 285.1 ps      +24.3 ps     -3.8 ps
+rx(2c+1), die pin to F1         324.1 to 337.9 ps      +17.7 ps     -23.0 ps
+rx(2c+1), F1 to u_port(2c+1)    51.9 to 63.0 ps        +279.5 ps    +22.0 ps
+core(2c), u_port(2c) to F1      73.4 to 75.3 ps        +279.2 ps    +5.6 ps
+core(2c), F1 to die pin         71.5 to 72.3 ps        +53.3 ps     +86.7 ps
+core(2c+1) to die pin           61.8 to 63.7 ps        +77.8 ps     +67.5 ps
+table access, station to pins   90.4 to 96.9 ps        +362.5 ps    +42.5 ps
+read data, pins to station      34.4 to 47.4 ps        +584.5 ps    +36.8 ps
+events, pins to registers       43.4 to 53.9 ps        +570.2 ps    +72.9 ps
+==============================  =====================  ===========  ==========
+
+The die-pin segments of the receive buses are the longest: the strip buffers carry a
+north pin's beat across the north strip to its partition's pin, up to 338 ps at the
+slow corner.
 
 13 Sizing parameter
 ===================

@@ -45,6 +45,10 @@ R21    both levels, flat             flat timing   -64.5     -603         +18.5 
 R22    kenton_hre, repair margins    sign-off      -5.3      -5           +7.3      --        0      168,140 die
 R23    kenton_hre, R22 after ECO     sign-off      +10.9     0            +7.3      --        0      168,140 die
 R23    both levels, flat             flat timing   -20.0     -26          -15.4     --        --     --
+R24    hre_port, clean make signoff  sign-off      +7.8      0            +5.5      --        0      17,748 die
+R24    kenton_hre, extracted views   top ECO       +20.2 (8) --           -31.8 (8) --        --     168,140 die
+R24    kenton_hre, before the ECO    sign-off      +7.7      0            -29.4     --        0      168,140 die
+R24    both levels, flat             flat timing   +7.7      0            -23.0     --        --     --
 =====  ============================  ============  ========  ===========  ========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -55,3 +59,6 @@ R23    both levels, flat             flat timing   -20.0     -26          -15.4 
     sign-off run.
 (6) The flow's repair after global routing, on its estimates.
 (7) Mode func at the slow corner only; the other runs of ``make flat`` did not start.
+(8) The ECO stage's own timing on sign-off's parasitics, after its Vt swap and hold
+    repair; the stage then stopped in global routing (GRT-0116), which ended R24's
+    ``make signoff``.

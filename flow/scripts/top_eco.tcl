@@ -22,6 +22,11 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 
+# The incremental global routing sessions below see the platform's layer
+# adjustments and the range that the top was globally routed with
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] top_grt_layers.tcl]
+
 # Fillers out before any parasitics are estimated. Removed after the
 # estimate, they left it stale and the repair stopped (EST-0104).
 remove_fillers
@@ -257,6 +262,7 @@ log_cmd global_route -end_incremental
 foreach access_point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $access_point
 }
+source [file join [file dirname [info script]] top_route_layers.tcl]
 log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
   -output_maze $::env(OBJECTS_DIR)/6_0_eco_maze.log \
   -droute_end_iter 64 -verbose 1

@@ -9,57 +9,67 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions, run R22](runs/images/kenton_hre_6_final_r22.png)
+![Routed top level with all eight partitions, run R24](runs/images/kenton_hre_6_final_r24.png)
 
-The design is **not signed off**. Both levels now end `SIGNOFF PASS` in the machine's
-`signoff` command: the partition `hre_port` on its routed database after its hold ECO
-(R21, 28 checks, and R14, R18 before it), and the top `kenton_hre` with all eight
-partitions on R22's routed top after its ECO (R23, 29 checks, recorded). Two things stand
-between this and a signed-off design: flat timing of all nine netlists fails in mode func on the
-core reset's fan-out into the partitions, one receive hold path and partition-to-partition
-skew (below), and the
-chain of stages that gave R23 has run piece by piece in a build folder of its own, not
-as one `make signoff` from a clean checkout at this commit.
+The design is **not signed off**, and release 1.0 has not been made. The last
+`make signoff` from a clean checkout (R24, commit `a1e7fb4`) built both levels to GDS
+and signed off the partition `hre_port` (`SIGNOFF PASS`, 28 checks, recorded), then
+stopped in the top's ECO, whose incremental global routing ended with congestion
+(GRT-0116). The top `kenton_hre` before its ECO fails its whole sign-off run on hold
+alone (28 checks pass; hold -29.4 ps at the fast corner and -12.2 ps at the typical
+corner, all on receive valid inputs), and flat timing of all nine netlists fails hold
+(-23.0 ps fast) and partition-to-partition skew (30.5 to 54.5 ps against 30 ps), while
+its setup now passes (+7.7 ps; -20.0 ps in R23).
+
+R24 is the first run whose partition timing views are written with extracted
+parasitics and a stated input transition. R23's top passed its sign-off on views
+estimated from placement, which read the partitions' inputs up to 70 ps off; on the
+corrected views the top reads the same receive-valid hold misses that flat timing
+reads. The commits after `a1e7fb4` change the ECO's global-routing range, the
+documents and the run records, and add the interface reports; `make signoff` itself is
+unchanged.
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. Partition figures come
-from its whole sign-off run on its routed database after its hold ECO, made again with
-`--record` in R21's build folder (`SIGNOFF PASS`, 28 checks; the partition's RTL and
-flow are R18's). Top figures come from R23, the whole sign-off run of R22's routed top
-after its ECO (commit `caa2915`). Slow corner for setup, fast corner for hold, 5%
-derates and the specification's uncertainty. Figures that rest on the SRAMs'
-typical-only views are estimates. `make signoff` has not run from a clean checkout at
-this commit (R18 is the last one, at `5382553`).
+The figures below come from the runs named in the last column. R24 is the clean
+`make signoff` at commit `a1e7fb4`; its top figures are from the routed top before its
+ECO (variant `base`), on which the top's whole sign-off run and the final checks were
+run from the same clone after the ECO stopped. Slow corner for setup, fast corner for
+hold, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R21 (partition run), R14, R18 |
-| Hold, partition, fast corner | >= 0 | +5.5 ps | R21 (partition run), R14, R18 |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | R21 (partition run, `--record`) |
-| Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R14 |
-| Core clock, top, setup | 1.0 GHz | +10.9 ps (core reset into the idle detector of port 2), typical +185.1 ps, fast +283.7 ps; R22 before its ECO: -5.3 ps on one endpoint; R20: -130.9 ps over 66 | R23, R22 |
-| Hold, top | >= 0 | +13.9 ps slow, +15.0 ps typical, +7.3 ps fast; R20: -36.0 ps fast | R23 |
-| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit (worst 0.284 ns); R20: 84 to 102 pins over | R23 |
-| Port skew and clock slew, top | 50 ps, 60 ps | port skew 31.7 ps slow, 12.3 ps typical, 6.4 ps fast (R20: 49.6 ps fast); clock slew 48.3 ps | R23 |
-| Full sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, record written (R22 before its ECO: 27 passed, setup -5.3 ps on one endpoint) | R23, with `--record` |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.31%, VSS 1.48%, with 174.3 mW in the block | R23 |
-| DRC, top | 0 markers | 0 markers of 258 rules (R20: 2 of M4.W.3) | R23 |
-| Top wires in the column channels | none | 0 in each of the six channels (R20: 208 nets); the crossings run on M7 over the partitions or in the east column | `make channel-wires` on R22's ECO top |
-| Flat timing across both levels | met | mode func: setup -20.0 ps at the slow corner (2 endpoints, the core reset from `u_core_reset.release_shift[3]` into `u_port0`'s reset register), hold -15.4 ps at the fast corner (`rx7_valid` into `u_port6`'s feedthrough valid register), partition-to-partition skew 38.8 to 49.1 ps slow and 30.3 to 39.8 ps fast (bar 30 ps); mode shift passes at both corners (skew 21.4 and 17.2 ps). R21: setup -64.5 ps | R23, `make -k flat` |
-| Line rate, sustained workload | 100% | 100% | bench run `workload` |
-| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency` |
-| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency` |
-| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization` on R22's build |
-| SLVT share | at most 32% | 16.0% in the partition, 6.5% in the top's own cells, 15.1% over the whole design | `make slvt` on R22's ECO top |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels` on R22's ECO top |
-| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R21 and R23 |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 97% and 85% (survivors 18, 98, 101, 108) | R21 (partition run) |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R23, `make function-top` |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R14, `make function-top` |
-| Four-state simulation: no control output unknown after reset | none | none | `make fourstate` in CI |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top` on R22's ECO top |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.00% (15.6 of 311.6 mW), routed partitions and R22's ECO top with extracted wires | `make power` on R22's ECO top (R23) |
+| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R24 (partition run), R21, R14 |
+| Hold, partition, fast corner | >= 0 | +5.5 ps | R24 (partition run), R21, R14 |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R24, from a clean checkout |
+| Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R24 (partition run) |
+| Core clock, top, setup | 1.0 GHz | +7.7 ps, typical +160.2 ps, fast +211.9 ps; R23: +10.9 ps | R24 (base top) |
+| Hold, top | >= 0 | **-29.4 ps fast** (11 endpoints), **-12.2 ps typical** (1 endpoint), +7.8 ps slow; R23: +7.3 ps fast on placement-estimated views | R24 (base top) |
+| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R24 (base top) |
+| Port skew and clock slew, top | 50 ps, 60 ps | port skew 35.0 ps, clock slew 54.1 ps | R24 (base top) |
+| Full sign-off run, top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, slack failed (hold); R23 (R22's top after its ECO, on the old views): SIGNOFF PASS, 29 checks | R24 (base top, `--record`), R23 |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.48%, with 174.3 mW in the block | R24 (base top) |
+| DRC, top | 0 markers | 0 markers | R24 (base top) |
+| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R24 |
+| Flat timing across both levels | met | mode func: setup +7.7 ps (R23: -20.0 ps); **hold -7.5 ps slow, -15.7 ps typical, -23.0 ps fast** (receive valids into the north partitions' feedthrough valid registers and the idle detectors); **partition-to-partition skew 37.7 to 54.5 ps slow, 30.5 to 48.0 ps typical, 31.5 to 42.8 ps fast** (bar 30 ps); mode shift passes at all three corners | R24, flat timing of all six runs |
+| Line rate, sustained workload | 100% | 100% | bench run `workload`, R24 |
+| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R24 |
+| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R24 |
+| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization`, R24 |
+| SLVT share | at most 32% | 16.0% in the partition, 6.0% in the top's own cells, 14.9% over the whole design | `make slvt`, R24 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R24 |
+| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R24 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R24 (partition run) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R24 (top run) |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R24 |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R24 and CI |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R24 |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 4.99% (15.6 of 311.9 mW), routed partitions and R24's top with extracted wires | `make power`, R24 |
+
+The partition's interface budgets with their measured slack, alone and in flat
+timing, are in section 11 of the specification, and the bus plan's measured delays in
+its section 12, both from R24.
 
 ## Status
 
@@ -76,48 +86,46 @@ Closed:
   specification; the AXI, table and reset tests pass unchanged with the row stages.
 - Full-size RTL of both levels at HEADER_LANES = 2.
 - Partition routed, filled, written to GDS, hold ECO and views; its whole sign-off run
-  ends `SIGNOFF PASS` (R14, R18, R21).
-- Top: the table paths (R20: -130.9 ps) closed by the row stages; the column channels
-  blocked on M2 to M7, with 0 top wires in them, and M7 over the partitions opened to
-  the global router (its range taken to M8 at no capacity); the partitions' tree split
-  in the east column into equal north-strip and row-channel branches, with no clock wire
-  in a column channel; the climbs' rule and its DRC markers gone; the constant route bit
-  tied in the top, so that every endpoint is constrained and every crossing listed.
-- Top repairs to a 40 ps setup margin and a 20% slew and capacitance margin (R22).
-- The top's ECO, timed on sign-off's SS, TT and FF parasitics, in `make layout` and
-  `make signoff`: setup misses are mended by Vt swaps applied to the routed top without
-  touching a wire, and hold, if it misses, by delay cells with every signal net routed
-  again (on R20's top: 1,663 delay cells, 0 routing violations, DRT-1231 gone; hold at
-  the fast corner fell from 1,114 to 46 failing endpoints).
+  ends `SIGNOFF PASS` (R14, R18, R21, and R24 from a clean checkout).
+- Partition timing views on the extracted parasitics of the final database, one
+  corner a session, characterised at 60 ps of input transition with that limit on the
+  control inputs (R24); the core reset's flat setup miss of R23 (-20.0 ps) is gone.
+- Top: the table paths closed by the row stages; the column channels blocked on M2 to
+  M7, with 0 top wires in them, and M7 over the partitions opened to the global router;
+  the partitions' tree split in the east column, with no clock wire in a column
+  channel; the constant route bit tied in the top.
+- Top setup, slew, capacitance, port skew, clock slew, IR drop, DRC and LVS pass on
+  R24's routed top.
 - Hand-off views of both levels (`make views`, in `make signoff`), read back in
   OpenROAD at every mode and corner (`VIEWS PASS` on R20's databases).
 - Project checks for SLVT share, utilization, channels, top wires in the column
-  channels, latency, flat timing with partition-to-partition skew, and the power ratio,
-  each shown failing on a bad input.
+  channels, latency, flat timing with partition-to-partition skew at three corners,
+  interface slack by group and bus, and the power ratio, each shown failing on a bad
+  input.
 
 Open:
-- Flat timing of all nine netlists (R23, `make -k flat`): mode func misses setup by
-  20.0 ps at the slow corner on the core reset from `u_core_reset.release_shift[3]` in
-  the east column into the partitions' reset registers, and hold by 15.4 ps at the fast
-  corner on `rx7_valid` into `u_port6`'s feedthrough valid register; the
-  partition-to-partition skew between each north partition's core bus and its south
-  partition is 30 to 49 ps against the 30 ps bar. Mode shift passes. The reset reaches
-  every core-domain register and all eight partitions in one cycle from one register
-  across the die, and its launch and capture branches part at the clock pin, so the 5%
-  derates cost about 85 ps on it; the fix in view is a copy of the reset's last release
-  stage beside each port. The skew lies inside the partition, between its core-side
-  output registers and its feedthrough input registers, and needs the partition's tree.
-- `make signoff` from a clean checkout at this commit has not run; R18 (`5382553`) is
-  the last. The top's ECO, the views and the power ratio are new in it.
+- Top hold (R24): -29.4 ps at the fast corner, -12.2 ps at the typical corner, on 11
+  endpoints, every one a receive valid from a die pin: `rx2_valid` into the idle
+  detector of port 2, and `rx1_valid`, `rx3_valid`, `rx5_valid`, `rx7_valid` into
+  `ft_in[512]` of the north partitions. Setup through the same pins has 33 to 151 ps at
+  the slow corner, so this is no setup and hold conflict: the flow's hold repair keeps
+  its 40 ps setup margin, and both the flow's and the ECO's repair stayed on the idle
+  detector's endpoint until they gave up (RSZ-0064). The fix in view is a delay cell on
+  each input's own load pin for the endpoints that the repair leaves.
+- The top's ECO on R24's top: its global routing of every signal net stopped with
+  GRT-0116. It now uses the top's global-routing range (M2 to M8, M8 without capacity),
+  but a test of that global routing on R24's top stopped the same way; the top's own
+  global routing needed extra congestion iterations, which an incremental session does
+  not run.
+- Flat timing (R24): hold -23.0 ps fast, -15.7 ps typical, -7.5 ps slow, on the same
+  receive-valid paths; partition-to-partition skew 30.5 to 54.5 ps against the 30 ps
+  bar, between the partition's core-side output registers and its feedthrough input
+  registers, which needs the partition's tree.
+- `make signoff` from a clean checkout has not run to its end at any commit since R18;
+  R24 stopped at the top's ECO. Release 1.0 waits for one that does.
 - The eight partition clock pins are trimmed at the tree stage on placement parasitics,
-  not on extracted ones; on sign-off's parasitics they lie within 11 ps of each other at
-  the slow corner (R21).
-- The top's ECO mends hold by delay cells with every signal net routed again; on R20's
-  top that left 46 fast-corner hold endpoints (the receive valid and ft_in[16x to 25x]
-  inputs, which it does not buffer) and made 9 more setup endpoints miss. R21 to R23
-  met hold without it.
-- The hand-off views have been read back on R20's databases only; they are rebuilt by
-  `make views` on the final databases.
+  not on extracted ones.
+- The hand-off views have been read back on R20's databases only.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
@@ -149,7 +157,8 @@ KLayout and Python 3.
 | `make early` | `signoff --early` at both levels |
 | `make fourstate`, `make latency`, `make slvt`, `make utilization`, `make channels`, `make channel-wires` | One project check; each has a `-case` target that must fail (`channel-wires` counts the top's routed nets in each column channel) |
 | `make scan-shift`, `make scan-shift-top` | Shift through every chain of the partition, or of the top with all eight partitions |
-| `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at both corners, with skew at partition-to-partition paths |
+| `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at the slow, typical and fast corners, with skew at partition-to-partition paths |
+| `make flat-interfaces`, `make port-interfaces`, `make interfaces-case` | Worst slack of each partition interface group and each bus of the bus plan with its top-level delay, in flat timing and in the partition alone, on the sign-off folders on hand (outside `make signoff`); the case must fail on a group that names no pin and on a missing sign-off folder |
 | `make views`, `make views-case` | Hand-off views of both levels from their final databases in `build/views` (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode), read back in OpenROAD at every mode and corner; the case must fail on a top LEF without one pin |
 | `make power`, `make power-case` | Idle-to-full standard-cell power from the workload's two phases, replayed on the netlists of both levels at the typical corner (about 30 minutes, outside the test command) |
 
