@@ -116,12 +116,13 @@ The run did not finish, and the design is not signed off.
 
 * The top's ECO found hold missed on sign-off's parasitics (fast -32.4 ps, 76
   endpoints; typical -13.4 ps), mended it only to -31.8 ps (36 cells, 1 resized), and
-  its incremental global routing of every signal net stopped with GRT-0116
-  (congestion). The routed top's own global routing had needed its extra congestion
-  iterations, which an incremental session does not run. The ECO now sees the top's
-  global-routing range (M2 to M8, M8 without capacity) in place of the flow's M2 to M7,
-  but a test of its global routing on R24's top with that range stopped with GRT-0116
-  too, so the cause is not removed.
+  its incremental global routing stopped with GRT-0116 (congestion). Two tests of the
+  ECO's stages up to that global routing, on R24's top, after the run: with the top's
+  global-routing range (M2 to M8, M8 without capacity) in place of the flow's M2 to M7
+  it stopped the same way; with 30 congestion iterations as well, it stopped again, and
+  its report showed 31 nets rerouted and one overflow of 1 on M2. The ECO now lets its
+  global routing end with such an overflow and leaves it to the detailed router, whose
+  stage fails on any violation that remains; this has not run through detailed routing.
 * Hold at the top, typical and fast corners: every miss is a receive valid from a die
   pin. ``rx2_valid`` reaches ``g_port[2].u_idle.remaining[6]`` through a NOR gate
   whose output the core reset's path into ``pipe_clk_en`` shares (setup +40.8 ps at

@@ -252,7 +252,13 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "top_eco: $rerouted nets routed anew, $kept clock nets keep their wires"
-log_cmd global_route -end_incremental
+# The incremental session reroutes only the nets that the repair touched
+# and can end with an overflow it does not iterate away: on R24's top, 31
+# nets, one overflow of 1 on M2 beside the new cells, and GRT-0116 ended
+# make signoff (with 30 congestion iterations too, in a test). The
+# detailed router below resolves such an overflow or fails the stage on
+# any violation it leaves.
+log_cmd global_route -end_incremental -allow_congestion
 
 # Lending every routed net to the router as fixed shapes, as the
 # partition's hold ECO does, left 66 violations that it could not mend

@@ -4,10 +4,11 @@
 # ----------------------------------------------------------------------
 
 # Sourced before the top's global routing (top_channel_block.tcl) and
-# before the ECO's incremental global routing (top_eco.tcl), which must
-# see the same range: the ECO session of R24 kept the flow's M2 to M7,
-# read the crossings over the partitions as overflow and stopped
-# (GRT-0116).
+# before the ECO's incremental global routing (top_eco.tcl), so that the
+# ECO routes its nets on the same layers as the flow did. (The ECO session
+# of R24, which kept the flow's M2 to M7, stopped with GRT-0116; with this
+# range it stopped the same way in a test, on one overflow of 1 on M2, so
+# the range was not that stop's cause.)
 #
 # The global router blocks the top layer of the routing range over a macro
 # whose abstract obstructs the layer below it, since one layer alone cannot

@@ -112,11 +112,11 @@ Open:
   its 40 ps setup margin, and both the flow's and the ECO's repair stayed on the idle
   detector's endpoint until they gave up (RSZ-0064). The fix in view is a delay cell on
   each input's own load pin for the endpoints that the repair leaves.
-- The top's ECO on R24's top: its global routing of every signal net stopped with
-  GRT-0116. It now uses the top's global-routing range (M2 to M8, M8 without capacity),
-  but a test of that global routing on R24's top stopped the same way; the top's own
-  global routing needed extra congestion iterations, which an incremental session does
-  not run.
+- The top's ECO on R24's top: its incremental global routing stopped with GRT-0116 on
+  one overflow of 1 on M2 among 31 rerouted nets (found in two tests after the run).
+  The ECO now lets that global routing end with congestion and leaves the overflow to
+  the detailed router, whose stage fails on any violation; this has not yet run through
+  detailed routing.
 - Flat timing (R24): hold -23.0 ps fast, -15.7 ps typical, -7.5 ps slow, on the same
   receive-valid paths; partition-to-partition skew 30.5 to 54.5 ps against the 30 ps
   bar, between the partition's core-side output registers and its feedthrough input
