@@ -25,9 +25,10 @@ R24 is the first run whose partition timing views are written with extracted
 parasitics and a stated input transition. R23's top passed its sign-off on views
 estimated from placement, which read the partitions' inputs up to 70 ps off; on the
 corrected views the top reads the same receive-valid hold misses that flat timing
-reads. The commits after `a1e7fb4` change the ECO's global-routing range, the
-documents and the run records, and add the interface reports; `make signoff` itself is
-unchanged.
+reads. The commits after `a1e7fb4` change the top's ECO stage (its global-routing
+range, and its global routing may end with congestion for the detailed router to
+resolve), the documents and the run records, and add the interface reports; the
+other stages of `make signoff` are unchanged.
 
 ## Targets and results
 
