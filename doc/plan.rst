@@ -41,7 +41,7 @@ hre_axi_slave       top        aclk       AXI4-Lite slave, one transfer at a tim
 hre_csr             top        aclk       global registers, handshake to the table master
 hre_table_master    top        clk        table, CONTROL and counter access
 hre_table_row       top        clk        one per partition row, table-path registers in
-                                         the east column at the row's band
+                                          the east column at the row's band
 hre_table_station   top        clk        one per port, table-port registers at its pins
 hre_counters        top        clk        one per port, 48-bit flit and status counters
 hre_idle            top        clk        one per port, receive idle detector
