@@ -153,6 +153,8 @@ TOP_ECO_RESULTS     = $(TOP_WORK)/results/asap7/kenton_hre/$(TOP_ECO_VARIANT)
 TOP_ECO_SIGNOFF     = $(CURDIR)/build/signoff/kenton_hre_route
 TOP_ECO_CORNERS     = slow typical fast
 TOP_ECO_SETUP_MARGIN = 10
+# Delay cells in series before one pin, at most (top_hold_cells.tcl)
+TOP_ECO_HOLD_CELLS_CHAIN = 3
 TOP_ECO_TYPICAL     = $$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/hre_port_typical.lib $$(SRAM_LIBS)
 
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -176,7 +178,7 @@ top-eco-only:
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS="$(TOP_ECO_CORNERS)" TYPICAL_LIB_FILES='$(TOP_ECO_TYPICAL)' \
 	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_CELLS_CHAIN=$(TOP_ECO_HOLD_CELLS_CHAIN)
 	if [ -f $(TOP_ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	    $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
 	        ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS); \

@@ -164,6 +164,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -setup_margin 0 -max_buffer_percent 10 -verbose
 
+# Endpoints that the resizer leaves get delay cells on their own pins
+source [file join [file dirname [info script]] top_hold_cells.tcl]
+hold_cells::run $::env(HOLD_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(HOLD_CELLS_CHAIN)
+
 report_corner_slack "after the repair, new nets estimated"
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay min -scenes fast -group_path_count 20 -format end
