@@ -179,8 +179,12 @@ signoff-top:
 
 # Every step runs, and the target fails if any of them failed. The
 # partition's sign-off runs beside the top's layout, which needs only the
-# partition's views; the top's sign-off waits for both.
-SIGNOFF_PORT_LOG = $(CURDIR)/build/signoff_port.log
+# partition's views; the top's sign-off waits for both. The hand-off views,
+# which extract the final databases in sign-off runs of their own, are
+# built beside the top's sign-off and the final checks; flat timing reads
+# the top's sign-off parasitics, so the final checks follow the sign-off.
+SIGNOFF_PORT_LOG  = $(CURDIR)/build/signoff_port.log
+SIGNOFF_VIEWS_LOG = $(CURDIR)/build/signoff_views.log
 
 signoff: port-views
 	mkdir -p $(dir $(SIGNOFF_PORT_LOG))
@@ -190,9 +194,11 @@ signoff: port-views
 	wait $$port || status=1; \
 	cat $(SIGNOFF_PORT_LOG); \
 	if [ -n "$$layout" ]; then echo "signoff: the top's layout failed"; exit 1; fi; \
+	$(MAKE) --no-print-directory views > $(SIGNOFF_VIEWS_LOG) 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
+	wait $$views || status=1; \
+	cat $(SIGNOFF_VIEWS_LOG); \
 	$(MAKE) --no-print-directory views-case || status=1; \
 	exit $$status
 
