@@ -722,7 +722,16 @@ scan out          600 ps  ``scan_out``      +170.9 / +60.6   +211.0 / +120.3
 
 The minimum input budget of 0 ps does not hold at the top: a receive valid from a die
 pin reaches the feedthrough's valid register of a north partition, on the partition's
-free-running branch, up to 23 ps too early at the fast corner (R24).
+free-running branch, up to 23 ps too early at the fast corner (R24). The same pin,
+``ft_in[512]``, enables the feedthrough's route-field clock gate, which sits on the
+second level of the partition's tree ahead of its branch's delay buffers, so the pin
+needs its data 48.5 ps before the clock pin's edge for setup and 119.0 ps after it for
+hold at the fast corner, against 40.4 ps after and 72.5 ps after at the data pin beside
+it (R24's fast view). The window left at the top, 17 ps between setup at the slow corner
+and hold at the fast corner, is narrower than any delay cell's spread between the two
+corners, so the top's delay cells (section 11.1) leave up to 9.0 ps of hold at three
+north partitions' ``ft_in[512]`` (R25). The cure is in the partition: the gate's branch
+delay placed ahead of the gate (section 8.4).
 
 The partition's timing views are scalar. Each input's setup is characterised at an
 input transition of 60 ps and its hold at none, and the clock pin at 15 ps; the views
@@ -762,6 +771,20 @@ latency spread over ports                        0 cycles
 SLVT share of cells            at most 32%       at most 32%
 idle to full-load power                          at most 15%
 =============================  ================  ========================
+
+11.1 Hold at the top
+--------------------
+
+The top's hold is closed on its routed database by its ECO stage, timed on sign-off's
+parasitics at the slow, typical and fast corners: the resizer's repair with the hold
+margin of 20 ps, then, for each endpoint still under zero, delay cells before one pin of
+its worst hold path, the cell input pin on that path with the most setup slack through
+it. The pin takes cells only with 30 ps of setup slack at every corner, and the cell is
+the smallest delay cell that reaches the hold margin, or the largest that keeps a setup
+margin of 10 ps, up to three in series. The resizer's own buffers go at the driver of a
+shared net, where the other loads' setup slack bars them (R24: it stopped at -31.8 ps
+on ``g_port[2].u_idle.remaining[6]``). On R24's top the step lifted the fast corner's
+worst hold from -29.4 ps to -9.0 ps at sign-off, with setup at +3.9 ps (R25).
 
 12 Bus plan
 ===========

@@ -49,6 +49,10 @@ R24    hre_port, clean make signoff  sign-off      +7.8       0            +5.5 
 R24    kenton_hre, extracted views   top ECO       +20.2 (8)  --           -31.8 (8)  --        --     168,140 die
 R24    kenton_hre, before the ECO    sign-off      +7.7       0            -29.4      --        0      168,140 die
 R24    both levels, flat             flat timing   +7.7       0            -23.0      --        --     --
+R25    kenton_hre, R24 delay cells   sign-off (9)  +3.9       --           -9.0       --        --     168,140 die
+R26    hre_port, clean make signoff  sign-off      +7.8       0            +5.5       --        0      17,748 die
+R26    kenton_hre, after its ECO     sign-off      +3.9       0            -9.0       --        0      168,140 die
+R26    both levels, flat             flat timing   +2.0       0            -12.0      --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -62,3 +66,5 @@ R24    both levels, flat             flat timing   +7.7       0            -23.0
 (8) The ECO stage's own timing on sign-off's parasitics, after its Vt swap and hold
     repair; the stage then stopped in global routing (GRT-0116), which ended R24's
     ``make signoff``.
+(9) Groups parasitics, slack, electrical and routing only, on R24's top after the ECO
+    stage of ``3773a92``; no record.

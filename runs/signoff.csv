@@ -25,16 +25,16 @@ kenton_hre,bench_idle_start_ns,8051
 kenton_hre,bench_latency_cycles,10
 kenton_hre,bench_latency_spread_cycles,0
 kenton_hre,bench_line_rate_pct,100
-kenton_hre,cell_area_um2,3883.21
+kenton_hre,cell_area_um2,3887.63
 kenton_hre,core_area_um2,166285
 kenton_hre,die_area_um2,168142
 kenton_hre,excepted_endpoints,8
 kenton_hre,exceptions,4
-kenton_hre,hold_slack_ns,-0.029386
+kenton_hre,hold_slack_ns,-0.009048
 kenton_hre,max_delays_ns,1
 kenton_hre,period_ns,1
-kenton_hre,power_mw,174.282
-kenton_hre,setup_slack_ns,0.007712
+kenton_hre,power_mw,174.283
+kenton_hre,setup_slack_ns,0.003857
 kenton_hre,synth_cells,14855
 kenton_hre,timed_endpoints,39594
-kenton_hre,wire_length_um,432425
+kenton_hre,wire_length_um,432106

@@ -9,60 +9,57 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions, run R24](runs/images/kenton_hre_6_final_r24.png)
+![Routed top level with all eight partitions after its ECO, run R26](runs/images/kenton_hre_6_final_r26.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The last
-`make signoff` from a clean checkout (R24, commit `a1e7fb4`) built both levels to GDS
-and signed off the partition `hre_port` (`SIGNOFF PASS`, 28 checks, recorded), then
-stopped in the top's ECO, whose incremental global routing ended with congestion
-(GRT-0116). The top `kenton_hre` before its ECO fails its whole sign-off run on hold
-alone (28 checks pass; hold -29.4 ps at the fast corner and -12.2 ps at the typical
-corner, all on receive valid inputs), and flat timing of all nine netlists fails hold
-(-23.0 ps fast) and partition-to-partition skew (30.5 to 54.5 ps against 30 ps), while
-its setup now passes (+7.7 ps; -20.0 ps in R23).
+The design is **not signed off**. Release 1.0 is commit `3773a92`: the `make signoff`
+run R26 from a clean checkout of it ran to its end (254 minutes) and gives the figures
+below. It signed off the partition `hre_port` (`SIGNOFF PASS`, 28 checks, recorded).
+The top `kenton_hre` after its hold ECO fails its whole sign-off run on hold alone
+(`SIGNOFF FAIL`, 28 checks pass; hold -9.0 ps at the fast corner on three north
+partitions' `ft_in[512]`, 3 endpoints; R24: -29.4 ps on 11). Flat timing of all nine
+netlists passes setup at every corner and hold at the slow and typical corners, and
+fails hold at the fast corner (-12.0 ps, the same pins) and partition-to-partition skew
+(30.4 to 51.0 ps against 30 ps). Every other project check passes, and the hand-off
+views of both levels are built and read back (`VIEWS PASS`). The misses are listed in
+`signoff/pending`. The commits after `3773a92` change only the records and documents.
 
-R24 is the first run whose partition timing views are written with extracted
-parasitics and a stated input transition. R23's top passed its sign-off on views
-estimated from placement, which read the partitions' inputs up to 70 ps off; on the
-corrected views the top reads the same receive-valid hold misses that flat timing
-reads. The commits after `a1e7fb4` change the top's ECO stage (its global-routing
-range, and its global routing may end with congestion for the detailed router to
-resolve), the documents and the run records, and add the interface reports; the
-other stages of `make signoff` are unchanged.
+The remaining hold miss is set inside the partition: `ft_in[512]` is the enable of the
+feedthrough's route-field clock gate on the second level of the partition's tree, which
+leaves the top a 17 ps window that no delay cell fits (run R25; Kenton-HRE
+specification, section 11).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. R24 is the clean
-`make signoff` at commit `a1e7fb4`; its top figures are from the routed top before its
-ECO (variant `base`), on which the top's whole sign-off run and the final checks were
-run from the same clone after the ECO stopped. Slow corner for setup, fast corner for
-hold, 5% derates and the specification's uncertainty. Figures that rest on the SRAMs'
-typical-only views are estimates.
+The figures below come from the runs named in the last column. R26 is the clean
+`make signoff` at commit `3773a92` (release 1.0), run to its end; its top figures are
+from the routed top after its ECO. Slow corner for setup, fast corner for hold, 5%
+derates and the specification's uncertainty. Figures that rest on the SRAMs'
+typical-only views are estimates. Rows that name R24 only are from the run before.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R24 (partition run), R21, R14 |
-| Hold, partition, fast corner | >= 0 | +5.5 ps | R24 (partition run), R21, R14 |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R24, from a clean checkout |
+| Core clock, partition, setup | 1.0 GHz | +7.8 ps worst slack, modes func and shift | R26 (partition run), R24 |
+| Hold, partition, fast corner | >= 0 | +5.5 ps | R26 (partition run), R24 |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R26, from a clean checkout |
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R24 (partition run) |
-| Core clock, top, setup | 1.0 GHz | +7.7 ps, typical +160.2 ps, fast +211.9 ps; R23: +10.9 ps | R24 (base top) |
-| Hold, top | >= 0 | **-29.4 ps fast** (11 endpoints), **-12.2 ps typical** (1 endpoint), +7.8 ps slow; R23: +7.3 ps fast on placement-estimated views | R24 (base top) |
-| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R24 (base top) |
-| Port skew and clock slew, top | 50 ps, 60 ps | port skew 35.0 ps, clock slew 54.1 ps | R24 (base top) |
-| Full sign-off run, top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, slack failed (hold); R23 (R22's top after its ECO, on the old views): SIGNOFF PASS, 29 checks | R24 (base top, `--record`), R23 |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.48%, with 174.3 mW in the block | R24 (base top) |
-| DRC, top | 0 markers | 0 markers | R24 (base top) |
-| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R24 |
-| Flat timing across both levels | met | mode func: setup +7.7 ps (R23: -20.0 ps); **hold -7.5 ps slow, -15.7 ps typical, -23.0 ps fast** (receive valids into the north partitions' feedthrough valid registers and the idle detectors); **partition-to-partition skew 37.7 to 54.5 ps slow, 30.5 to 48.0 ps typical, 31.5 to 42.8 ps fast** (bar 30 ps); mode shift passes at all three corners | R24, flat timing of all six runs |
-| Line rate, sustained workload | 100% | 100% | bench run `workload`, R24 |
-| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R24 |
-| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R24 |
-| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization`, R24 |
-| SLVT share | at most 32% | 16.0% in the partition, 6.0% in the top's own cells, 14.9% over the whole design | `make slvt`, R24 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R24 |
-| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R24 |
+| Core clock, top, setup | 1.0 GHz | +3.9 ps; R24 before its ECO: +7.7 ps | R26 (top after its ECO) |
+| Hold, top | >= 0 | **-9.0 ps fast** (3 endpoints, `ft_in[512]` of u_port6, 4 and 0); typical and slow pass; R24 before its ECO: -29.4 ps fast, -12.2 ps typical | R26 (top after its ECO) |
+| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R26 |
+| Port skew and clock slew, top | 50 ps, 60 ps | port skew 34.7 ps, clock slew 53.0 ps | R26 |
+| Full sign-off run, top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, slack failed (hold), recorded | R26, from a clean checkout |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.48%, with 174.3 mW in the block | R26 |
+| DRC, top | 0 markers | 0 markers | R26 |
+| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R26 |
+| Flat timing across both levels | met | mode func: setup +2.0 ps slow; hold +18.6 ps slow, +3.5 ps typical, **-12.0 ps fast** (receive valids into `ft_in[512]` of the north partitions); **partition-to-partition skew 33.9 to 51.0 ps slow, 32.3 to 44.7 ps typical, 30.4 to 39.6 ps fast** (bar 30 ps); mode shift passes at all three corners | R26, flat timing of all six runs |
+| Line rate, sustained workload | 100% | 100% | bench run `workload`, R26 |
+| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R26 |
+| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R26 |
+| Partition utilization | 47% | 47.01% at the floorplan (51.84% routed) | `make utilization`, R26 |
+| SLVT share | at most 32% | 16.0% in the partition, 6.0% in the top's own cells, 14.9% over the whole design | `make slvt`, R26 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R26 |
+| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R26 |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R24 (partition run) |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R24 (top run) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R26 (top run) |
 | Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R24 |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R24 and CI |
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R24 |
@@ -96,37 +93,31 @@ Closed:
   the partitions' tree split in the east column, with no clock wire in a column
   channel; the constant route bit tied in the top.
 - Top setup, slew, capacitance, port skew, clock slew, IR drop, DRC and LVS pass on
-  R24's routed top.
+  R26's routed top after its ECO, whose detailed routing ends with no violation.
+- `make signoff` from a clean checkout runs to its end (R26, release 1.0 at `3773a92`).
 - Hand-off views of both levels (`make views`, in `make signoff`), read back in
-  OpenROAD at every mode and corner (`VIEWS PASS` on R20's databases).
+  OpenROAD at every mode and corner (`VIEWS PASS` on R26's databases).
 - Project checks for SLVT share, utilization, channels, top wires in the column
   channels, latency, flat timing with partition-to-partition skew at three corners,
   interface slack by group and bus, and the power ratio, each shown failing on a bad
   input.
 
 Open:
-- Top hold (R24): -29.4 ps at the fast corner, -12.2 ps at the typical corner, on 11
-  endpoints, every one a receive valid from a die pin: `rx2_valid` into the idle
-  detector of port 2, and `rx1_valid`, `rx3_valid`, `rx5_valid`, `rx7_valid` into
-  `ft_in[512]` of the north partitions. Setup through the same pins has 33 to 151 ps at
-  the slow corner, so this is no setup and hold conflict: the flow's hold repair keeps
-  its 40 ps setup margin, and both the flow's and the ECO's repair stayed on the idle
-  detector's endpoint until they gave up (RSZ-0064). The fix in view is a delay cell on
-  each input's own load pin for the endpoints that the repair leaves.
-- The top's ECO on R24's top: its incremental global routing stopped with GRT-0116 on
-  one overflow of 1 on M2 among 31 rerouted nets (found in two tests after the run).
-  The ECO now lets that global routing end with congestion and leaves the overflow to
-  the detailed router, whose stage fails on any violation; this has not yet run through
-  detailed routing.
-- Flat timing (R24): hold -23.0 ps fast, -15.7 ps typical, -7.5 ps slow, on the same
-  receive-valid paths; partition-to-partition skew 30.5 to 54.5 ps against the 30 ps
-  bar, between the partition's core-side output registers and its feedthrough input
-  registers, which needs the partition's tree.
-- `make signoff` from a clean checkout has not run to its end at any commit since R18;
-  R24 stopped at the top's ECO. Release 1.0 waits for one that does.
+- Top hold (R26): -9.0 ps at the fast corner on `ft_in[512]` of u_port6, u_port4 and
+  u_port0 (3 endpoints). The top's ECO now puts delay cells before one pin of each hold
+  path that the resizer leaves, which mended the idle detectors and `rx_valid` (R24:
+  -29.4 ps on 11 endpoints). At `ft_in[512]` the partition's route-field clock gate takes
+  the pin as its enable on the second level of its tree, so the pin needs 48.5 ps of
+  setup and 119.0 ps of hold at the fast corner; the 17 ps window left at the top is
+  narrower than any cell's spread between the corners (R25). A trial partition with the
+  gate's branch delay ahead of the gate narrowed the pin's need by 16.7 ps (R25, not
+  committed, not run at the top).
+- Flat timing (R26): hold -12.0 ps fast on the same pins; partition-to-partition skew
+  30.4 to 51.0 ps against the 30 ps bar in mode func, between the partition's core-side
+  output registers and its feedthrough input registers and from the south partitions'
+  later pins; not yet attempted inside the partition's tree.
 - The eight partition clock pins are trimmed at the tree stage on placement parasitics,
   not on extracted ones.
-- The hand-off views have been read back on R20's databases only.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
