@@ -730,8 +730,9 @@ hold at the fast corner, against 40.4 ps after and 72.5 ps after at the data pin
 it (R24's fast view). The window left at the top, 17 ps between setup at the slow corner
 and hold at the fast corner, is narrower than any delay cell's spread between the two
 corners, so the top's delay cells (section 11.1) leave up to 9.0 ps of hold at three
-north partitions' ``ft_in[512]`` (R25). The cure is in the partition: the gate's branch
-delay placed ahead of the gate (section 8.4).
+north partitions' ``ft_in[512]`` (R25). The cure lies in the partition: a trial with the gate's
+branch delay ahead of the gate narrowed the pin's need by 16.7 ps (R25, not yet run at
+both levels).
 
 The partition's timing views are scalar. Each input's setup is characterised at an
 input transition of 60 ps and its hold at none, and the clock pin at 15 ps; the views
