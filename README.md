@@ -20,8 +20,10 @@ partitions' `ft_in[512]`, 3 endpoints; R24: -29.4 ps on 11). Flat timing of all 
 netlists passes setup at every corner and hold at the slow and typical corners, and
 fails hold at the fast corner (-12.0 ps, the same pins) and partition-to-partition skew
 (30.4 to 51.0 ps against 30 ps). Every other project check passes, and the hand-off
-views of both levels are built and read back (`VIEWS PASS`). The misses are listed in
-`signoff/pending`. The commits after `3773a92` change only the records and documents.
+views of both levels are built and read back (`VIEWS PASS`). The top's sign-off misses are
+listed in `signoff/pending` and the flat-timing ones under Status. The commits after
+`3773a92` change only the records, the documents and `signoff/pending`, which R26 ran
+without (so its top verdict is FAIL rather than OPEN).
 
 The remaining hold miss is set inside the partition: `ft_in[512]` is the enable of the
 feedthrough's route-field clock gate on the second level of the partition's tree, which
