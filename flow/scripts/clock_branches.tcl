@@ -100,15 +100,40 @@ proc driver_location {net} {
     error "clock_branches: net [$net getName] has no driver"
 }
 
+# The driver instance of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock_branches: net [$net getName] has no driver"
+}
+
+# With clock_delay_ahead_of_gates set (the partition), a branch that a
+# clock gate drives takes its delay ahead of the gate, on
+# the gate's clock pin alone, so that the gate's clock arrives as late as
+# the branch allows and its enable has that much more of the cycle. A
+# gate on the tree's second level ahead of a branch of 180 ps left the
+# enable from a partition pin 48 ps of setup at that pin at the fast
+# corner against -40 ps for the register inputs beside it (R24).
 proc add_delay {name count delay_cell} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     for {set i 0} {$i < $count} {incr i} {
-        lassign [driver_location [$block findNet $name]] x y
+        set driver [net_driver [$block findNet $name]]
         set index [incr ::clock_delay_index]
-        insert_buffer -net [get_nets $name] -buffer_cell $delay_cell \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name clock_delay_$index -net_name clock_delay_$index
+        lassign [$driver getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        if {[info exists ::clock_delay_ahead_of_gates] && $::clock_delay_ahead_of_gates
+            && [is_clock_gate $driver]} {
+            insert_buffer -buffer_cell $delay_cell \
+                -load_pins [list [get_full_name [get_pins [$driver getName]/CLK]]] \
+                -location $location -buffer_name clock_delay_$index -net_name clock_delay_$index
+        } else {
+            insert_buffer -net [get_nets $name] -buffer_cell $delay_cell -location $location \
+                -buffer_name clock_delay_$index -net_name clock_delay_$index
+        }
     }
 }
 

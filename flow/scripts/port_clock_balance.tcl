@@ -24,6 +24,7 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set ::clock_delay_ahead_of_gates 1
 balance_branches $branch_names {} BUFx4_ASAP7_75t_L 8.0
 
 # ----------------------------------------------------------------------
@@ -44,6 +45,10 @@ report_worst_slack -min
 # than the default share of the netlist, and the delay cells, which the
 # platform bars with the other small cells, save most of them
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Inputs that enable a clock gate: delay on their register side
+source [file join [file dirname [info script]] port_gate_enables.tcl]
+gate_enables::run $::env(HOLD_SLACK_MARGIN) 50 6 slow fast
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
