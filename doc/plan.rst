@@ -474,7 +474,20 @@ first gates  level buffer  P1, F1 and row gates  P1 data, F1 data, table row
 A tree of ``BUFx12_ASAP7_75t_L`` is grown below each of the 14 branch nets, and delay
 buffers at the branch roots then bring every branch's mean arrival at its sinks within
 10 ps of the latest branch's. The gates' enables are launched at the full insertion and
-captured at the pin, so the insertion delay is kept near 340 ps at the slow corner.
+captured at the pin, so the insertion delay is kept near 340 ps at the slow corner. On a
+branch that a gate drives, the delay buffers stand ahead of the gate, on its clock pin
+alone, so that the gate takes its clock as late as its branch allows and its enable has
+that much more of the cycle.
+
+Two inputs, ``ft_in[512]`` and ``rx_valid``, enable a gate of the first gates' row and
+feed registers on the free branch beside it. The gate takes its clock early (setup) and
+the registers late (hold), so without more the pin's window at the top was narrower than
+any cell's spread between the corners (R25). The register side of each such input, the
+loads on the enable net other than the gate, therefore takes delay cells after the
+split, at the tree stage ahead of the timing repair: until data that changes at the
+gate's own clock arrival would meet hold at those registers with the hold margin at the
+fast corner, or until the register side's setup slack at the slow corner would fall to
+the gate's own, so that the gate still sets the pin's setup need.
 
 The top follows the same rule with a buffer for the partitions' clock pins, a buffer for
 its own registers and its clock gate at each clock pin. The tree builder grows the trees
