@@ -13,16 +13,26 @@ clocking and floorplan in the Kenton-HRE specification. These notes give what th
 needs to place, connect, clock, test and power the block, and take over from section 13
 of the interface specification.
 
-The block is not signed off. Its views come from the routed top of run R20, whose
-sign-off run ends ``SIGNOFF OPEN`` with setup at -130.9 ps (slow corner), hold at
--36.0 ps (fast corner) and -9.8 ps (typical corner), slew over the limit on 84 to 102
-pins and 2 DRC markers, each listed as pending. The partition ``hre_port`` inside it
-is signed off (R14, R18). Figures measured for these notes by ``make views`` on R20's
-databases are marked "R20 views", and those from a run's own record name the run.
+The block is not signed off. Its views were written in run R26, a ``make signoff`` from
+a clean checkout of release 1.0, from the partition's final database and the routed top
+after its hold ECO. The top's sign-off run on that database ends ``SIGNOFF FAIL`` on
+slack alone. Hold misses by up to 9.0 ps at the fast corner on three endpoints, where
+the receive valids of the odd ports (``rx7_valid``, ``rx5_valid`` and ``rx1_valid``)
+enter ``ft_in[512]`` of the north partitions ``u_port6``, ``u_port4`` and ``u_port0``.
+Hold passes at the typical and slow corners, and setup passes with +3.9 ps at the slow
+corner. The other 28 checks pass, among them port skew (34.7 ps), clock slew (53.0 ps),
+static IR drop (1.48%) and DRC (0 markers). Flat timing of all nine netlists fails hold
+at the fast corner by 12.0 ps on the same receive valids, and partition-to-partition
+skew in mode func (30.4 to 51.0 ps against 30 ps). The partition ``hre_port`` inside the
+block is signed off (``SIGNOFF PASS``, 28 checks, R26's partition run). Figures measured
+by ``make views`` on R26's databases are marked "R26 views", and those from a run's own
+record name the run.
 
 ``make views`` writes the views of both levels, reads them back in OpenROAD and ends
-with ``VIEWS PASS`` or ``VIEWS FAIL``. The views of the top are listed in the following
-table. The partition's views have the same names under ``build/views/hre_port``.
+with ``VIEWS PASS`` or ``VIEWS FAIL``. On R26's databases it ends ``VIEWS PASS`` for
+both levels in both modes at all three corners. The views of the top are listed in the
+following table. The partition's views have the same names under
+``build/views/hre_port``.
 
 ===============================================  ===========================================
 File in ``build/views/kenton_hre``               Content
@@ -170,25 +180,25 @@ signal of the block runs between two instances, and the block sets no relation b
 the clocks of different instances.
 
 The insertion delay at each corner is given in the following table, measured by
-``make views`` on R20's databases (R20 views). The Liberty range is the minimum and
+``make views`` on R26's databases (R26 views). The Liberty range is the minimum and
 maximum clock tree path of the pin in the top's view, for a rising edge, from the pin to
 every register, those inside the partitions included, without derates. The mean
 arrival is the reference of the port budgets (section 3), taken with the SDC's
 ``BUFx4_ASAP7_75t_R`` at the clock pin and its 5% derates. It equals the figure of
-R20's sign-off run.
+R26's sign-off run of the top.
 
 =======  ===================  ===================  ============  ============
 Corner   ``clk``, Liberty     ``axi_clk``,         ``clk`` mean  ``aclk``
                               Liberty                            mean
 =======  ===================  ===================  ============  ============
-slow     729.3 to 833.8 ps    736.5 to 755.7 ps    802.7 ps      783.6 ps
-typical  547.8 to 648.5 ps    546.0 to 560.4 ps    596.7 ps      576.2 ps
-fast     432.9 to 539.2 ps    432.6 to 444.2 ps    475.6 ps      453.6 ps
+slow     707.0 to 816.4 ps    763.9 to 785.8 ps    803.2 ps      811.1 ps
+typical  541.5 to 627.0 ps    565.5 to 582.4 ps    596.7 ps      595.8 ps
+fast     439.7 to 516.2 ps    447.0 to 461.3 ps    475.4 ps      468.4 ps
 =======  ===================  ===================  ============  ============
 
 The latest ``clk`` sinks are registers inside the partitions. The partition's own view
-gives its ``clk`` pin a clock tree path of 266.4 to 329.7 ps at the slow corner, 198.2
-to 244.6 ps at the typical corner and 155.8 to 195.0 ps at the fast corner (R20 views).
+gives its ``clk`` pin a clock tree path of 248.8 to 326.5 ps at the slow corner, 185.2
+to 243.7 ps at the typical corner and 146.8 to 195.1 ps at the fast corner (R26 views).
 
 5 Resets
 ========
@@ -221,15 +231,15 @@ are never reset.
 ======
 
 The block is full scan with 35 chains. The chains are given in the following table,
-with the lengths traced on R20's databases by the project's scan trace.
+with the lengths traced on R26's final databases by the project's scan trace.
 
 ==============  ==========================  ======  ======================  ========
 Chains          Place                       Clock   Length (flip-flops)     Inverts
 ==============  ==========================  ======  ======================  ========
 4p to 4p+3      partition ``u_portp``,      clk     1,528 (even chains),    odd
                 p = 0 to 7                          1,529 (odd chains)      chains
-32              top                         clk     1,400                   no
-33              top                         clk     1,401                   yes
+32              top                         clk     1,509                   yes
+33              top                         clk     1,510                   no
 34              top                         aclk    128                     no
 ==============  ==========================  ======  ======================  ========
 
@@ -262,7 +272,7 @@ the outline, so the pad centres are at
 
 Each pad feeds every strap of its rail under it, at points 4 um apart along the strap.
 The read-back of ``make views`` checks that every feed point lies on a supply pin of
-its rail in the LEF (360 points for each rail, R20 views).
+its rail in the LEF (360 points for each rail, R26 views).
 
 7.3 IR drop
 -----------
@@ -271,14 +281,14 @@ The specification's limit is 3% static IR drop per rail. Because the drops of th
 levels add, the whole 3% is shared between them, 1.0% for the partition, fed at its M6
 pins, and 2.0% for the top, fed at the bump points of section 7.2. A share for the
 chip's own drop above the M9 straps, in its bumps and package, is not given. The
-measured drops are given in the following table. Added, they come to at most 1.86%.
+measured drops are given in the following table. Added, they come to at most 1.84%.
 
-=========  =====  ====================  ======
+=========  =====  ====================  =========================
 Level      Limit  Measured              Run
-=========  =====  ====================  ======
-partition  1.0%   0.36% (2.5 mV)        R14
-top        2.0%   VDD 1.33%, VSS 1.50%  R20
-=========  =====  ====================  ======
+=========  =====  ====================  =========================
+partition  1.0%   0.36% (2.5 mV)        R26, partition run
+top        2.0%   VDD 1.31%, VSS 1.48%  R26, top after its ECO
+=========  =====  ====================  =========================
 
 7.4 Power
 ---------
@@ -291,14 +301,13 @@ following table.
 ================================================  ========  ============================
 Figure                                            Value     Source
 ================================================  ========  ============================
-sign-off power of one partition, SRAMs included   20.9 mW   partition run in R20's build
-                                                            folder
-sign-off power of the block, partitions included  175.2 mW  R20
-standard cells, full load, typical corner         310.5 mW  ``make power`` on R18
-standard cells, all ports idle, typical corner    15.1 mW   ``make power`` on R18
+sign-off power of one partition, SRAMs included   20.7 mW   R26, partition run
+sign-off power of the block, partitions included  174.3 mW  R26, top after its ECO
+standard cells, full load, typical corner         311.9 mW  ``make power`` in R26
+standard cells, all ports idle, typical corner    15.6 mW   ``make power`` in R26
 ================================================  ========  ============================
 
-The sign-off figures are the energy of the testbench's workload over its 7.8 us, as the
+The sign-off figures are the energy of the testbench's workload over its 8.3 us, as the
 sign-off runs report it. The ``make power`` figures replay the workload's busy and idle
 phases on the netlists with extracted wires and count standard cells only.
 
@@ -331,7 +340,7 @@ The following points limit what the views show.
   that passes through them, the partition's views and the top's views included, is an
   estimate. Their power figures are estimates too.
 * The ASAP7 kit has no layout for these SRAMs, so their cells are empty in both GDS
-  files (read from ``kenton_hre.gds``, R20 views).
+  files (read from ``kenton_hre.gds`` and ``hre_port.gds``, R26 views).
 * The partition's Liberty is written from its final database with the extracted
   parasitics of a sign-off run on that database, the corner's own SPEF in each session.
   Up to R23 the step found no SPEF and estimated the wires from placement, which put the
@@ -345,12 +354,12 @@ The following points limit what the views show.
   transitions. On R23's top, a 197 ps transition at a partition's ``rst_n`` doubled the
   delay of the delay cell behind the pin, which only flat timing showed.
 * The Liberty views carry no on-chip variation: writing the top's slow view with and
-  without the SDC's derates gave the same figures (R20's database). The chip's derates
+  without the SDC's derates gave the same figures (R26's database). The chip's derates
   apply to the block's arcs.
 * The flow's timing model step takes the maximum clock tree path of ``clk`` from the
   network delay of the latest sink, a partition's clock pin, and leaves out the
-  partition's internal latency. On R20 that gave 462.8 to 504.1 ps at the slow corner
-  and a maximum below the minimum at the fast corner (344.2 against 432.9 ps).
+  partition's internal latency. On R26 that gave 458.2 to 489.9 ps at the slow corner
+  and a maximum below the minimum at the fast corner (321.1 against 439.7 ps).
   ``make views`` therefore replaces both clock tree paths of each clock pin with the
   latency that the timer reports over every register (section 4).
 * The Liberty views list VDD and VSS as input pins without timing.
@@ -359,5 +368,10 @@ The following points limit what the views show.
   view has no arc for ``core0_route[10]`` to ``core7_route[10]``. Bit 0 of
   ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and ``s_axi_awaddr[1:0]`` and
   ``s_axi_araddr[1:0]`` are not read, so they have no arc either.
-* The views carry R20's open misses (section 1). A later top database replaces them,
+* The views carry R26's open misses (section 1). A later top database replaces them,
   and ``make views`` writes them again from it.
+* The read-back of ``make views`` times the top's netlist with its SPEF, its SDC and the
+  partition's Liberty view, and reports slack without judging it. There the worst setup
+  slack at the slow corner is -1.9 ps at ``g_port[0].u_idle.remaining[6]``, an endpoint
+  that the top's sign-off run times at +3.9 ps, and the worst hold slack at the fast
+  corner is -12.2 ps at ``u_port6/ft_in[512]`` (R26 views).
