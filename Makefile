@@ -82,7 +82,14 @@ PORT_ECO_VARIANT     = $(PORT_VARIANT)_eco
 PORT_ECO_RESULTS     = $(PORT_WORK)/results/asap7/hre_port/$(PORT_ECO_VARIANT)
 PORT_ECO_SIGNOFF     = $(CURDIR)/build/signoff/hre_port_route
 PORT_ECO_PARASITICS  = $(PORT_ECO_SIGNOFF)/parasitics
-PORT_ECO_HOLD_MARGIN = 4
+PORT_ECO_HOLD_MARGIN = 6
+PORT_ECO_SETUP_RESERVE = 30
+
+# Slew: the ASAP7 libraries' default limit, which sign-off holds every pin
+# to, and the share of it kept as margin (percent)
+PORT_ECO_SLEW_LIMIT  = 320
+PORT_ECO_SLEW_MARGIN = 10
+PORT_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 
 PORT_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
@@ -98,7 +105,9 @@ port-eco: port-final
 	cp $(PORT_RESULTS)/6_final.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
 	$(PORT_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_hold_eco.tcl RUN_LOG_NAME_STEM=6_0_hold_eco \
 	    ECO_SOURCE_RESULTS=$(PORT_RESULTS) ECO_PARASITICS=$(PORT_ECO_PARASITICS) \
-	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN)
+	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) ECO_SETUP_RESERVE=$(PORT_ECO_SETUP_RESERVE) \
+	    ECO_SLEW_LIMIT=$(PORT_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
+	    ECO_SLEW_BUFFER=$(PORT_ECO_SLEW_BUFFER)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.

@@ -754,8 +754,12 @@ it, one corner a session. The control inputs carry the 60 ps as a limit in the v
 which the top's repair meets and its sign-off checks.
 
 Hold inside the partition is closed last, on its routed database, by a delay cell
-beside each endpoint under 4 ps of hold slack at the fast corner, timed with the
-parasitics of a sign-off run on that database. The partition's views and GDS come from
+beside each endpoint under 6 ps of hold slack at the fast corner, timed with the
+parasitics of a sign-off run on that database. An endpoint with less than 30 ps of
+setup slack is left, and a cell is not lengthened below 3 ps of setup slack. The same
+stage buffers every net whose loads come within 10% of the 320 ps slew limit at the slow
+corner, with a ``BUFx4_ASAP7_75t_R`` at the driver for those loads (R27: one register
+output with eight loads reached 320.1 ps). The partition's views and GDS come from
 this final database, and the top reads nothing earlier.
 
 The limit of 3% static IR drop per rail is shared between the levels, because their

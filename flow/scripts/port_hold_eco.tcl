@@ -39,20 +39,57 @@ report_worst_slack -max
 # Hold endpoints
 # ----------------------------------------------------------------------
 
-# Endpoints below the margin
+# Endpoints below the margin. One with less setup slack than the reserve
+# is left, because a delay cell there would break setup.
 set margin $::env(ECO_HOLD_MARGIN)
-set endpoints {}
+set setup_reserve $::env(ECO_SETUP_RESERVE)
+# The paths are read before any other timing query, which frees them.
+set found {}
 foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
                 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
+  lappend found [list [get_property $path endpoint] [get_property $path slack]]
+}
+set endpoints {}
+set left {}
+foreach entry $found {
+  set pin [lindex $entry 0]
   if {[get_property $pin is_port]} {
     error "port_hold_eco: [get_full_name $pin] is a port, and this stage mends register pins only"
   }
-  lappend endpoints [list $pin [get_property $path slack]]
+  if {[get_property $pin slack_max] < $setup_reserve} {
+    lappend left $pin
+    continue
+  }
+  lappend endpoints $entry
 }
 puts "port_hold_eco: [llength $endpoints] endpoints below $margin ps of hold slack at the fast corner"
-if {[llength $endpoints] == 0 || [llength $endpoints] > 50} {
+foreach pin $left {
+  puts [format "port_hold_eco: left %s, hold %.2f, setup %.2f under the reserve" [get_full_name $pin] \
+          [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+if {[llength $endpoints] == 0 || [llength $endpoints] > 300} {
   error "port_hold_eco: [llength $endpoints] endpoints is not a count that this stage mends"
+}
+
+# ----------------------------------------------------------------------
+# Slew near the limit
+# ----------------------------------------------------------------------
+
+# Load pins within the margin of the slew limit at the slow corner, by
+# net. R27's partition passed every check but slew, on one register
+# output with eight loads that reached 320.1 ps at place4583/A.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_loads [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  if {[get_property $pin slew_max] > $slew_limit} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend slew_loads [$net getName] [get_full_name $pin]
+  }
+}
+puts "port_hold_eco: [dict size $slew_loads] nets with loads over $slew_limit ps of slew at the slow corner"
+if {[dict size $slew_loads] > 20} {
+  error "port_hold_eco: [dict size $slew_loads] nets is not a count that this stage mends"
 }
 
 # ----------------------------------------------------------------------
@@ -93,15 +130,43 @@ foreach endpoint $endpoints {
   lappend touched_nets [$iterm getNet]
 }
 
-# Longer delay where one falls short
+# Longer delay where one falls short, while setup keeps a tenth of the
+# reserve
 foreach endpoint $endpoints inst $delay_insts {
   set pin [lindex $endpoint 0]
+  set kept [lindex $delay_cells 0]
   foreach cell [lrange $delay_cells 1 end] {
     if {[get_property $pin slack_min] >= $margin} {
       break
     }
     replace_cell [$inst getName] $cell
+    if {[get_property $pin slack_max] < $setup_reserve / 10.0} {
+      replace_cell [$inst getName] $kept
+      break
+    }
+    set kept $cell
   }
+}
+
+# A buffer at the driver of each slow net takes the loads near the limit
+set slew_insts {}
+dict for {net_name loads} $slew_loads {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "port_hold_eco: net $net_name has no instance driver"
+  }
+  lappend touched_nets $net
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name slew_buffer -net_name slew_buffer_net]
+  lappend slew_insts [list [sta::sta_to_db_inst $buffer] $loads]
 }
 
 # Legalization of the new cells
@@ -231,5 +296,13 @@ foreach endpoint $endpoints inst $delay_insts {
   lassign $endpoint pin slack
   puts $report [format "%-50s %-20s %-20s %8.2f %8.2f" [get_full_name $pin] [$inst getName] \
                   [[$inst getMaster] getName] $slack [get_property $pin slack_min]]
+}
+puts $report ""
+puts $report [format "%-50s %-20s %8s" "load pin" buffer "slew ps"]
+foreach entry $slew_insts {
+  lassign $entry inst loads
+  foreach load $loads {
+    puts $report [format "%-50s %-20s %8.2f" $load [$inst getName] [get_property [get_pins $load] slew_max]]
+  }
 }
 close $report
