@@ -16,7 +16,11 @@ foreach line [split [read $file] \n] {
   if {[string trim $line] eq ""} {
     continue
   }
-  lassign $line name master_name
+  # The names are the database's own, escapes included, so the line is
+  # split on white space and not read as a Tcl list
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master_name]} {
+    error "top_eco_swap: unreadable line '$line'"
+  }
   set inst   [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
