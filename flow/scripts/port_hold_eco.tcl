@@ -194,14 +194,71 @@ log_cmd global_route -end_incremental
 # shapes and the wires themselves detached, and gets them back afterwards.
 # Their global routing guides are dropped, because the router rejects a
 # guide on a special net and nothing after detailed routing reads them.
+#
+# A net with a wire near the new routes is not held, so that the router
+# keeps it to the full rule set and can move it: held shapes are kept
+# only to plain spacing, and R27's trial left five M4 end-of-line and
+# spacing markers between a held net and a new one. Near means within the
+# halo of a global routing guide of a net still to be routed.
+set halo [expr {int(1.0 * $dbu)}]
+set bin [expr {int(5.0 * $dbu)}]
+set region [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set bx [expr {([$box xMin] - $halo) / $bin}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $halo) / $bin}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
+        dict lappend region "$bx,$by" [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+}
+
+proc near_region {region bin x0 y0 x1 y1} {
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $region "$bx,$by"]} {
+        continue
+      }
+      foreach box [dict get $region "$bx,$by"] {
+        lassign $box rx0 ry0 rx1 ry1
+        if {$x0 <= $rx1 && $x1 >= $rx0 && $y0 <= $ry1 && $y1 >= $ry0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set iterator [odb::dbWirePathItr]
 set held {}
+set near 0
 set start [clock seconds]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set is_near 0
+  $iterator begin $wire
+  while {!$is_near && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[near_region $region $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        set is_near 1
+        break
+      }
+    }
+  }
+  if {$is_near} {
+    incr near
     continue
   }
   set swire [odb::dbSWire_create $net ROUTED]
@@ -235,7 +292,7 @@ foreach net [$block getNets] {
   lappend held $net $wire
 }
 puts "port_hold_eco: [expr {[llength $held] / 2}] routed nets held as fixed shapes\
-  in [expr {[clock seconds] - $start}] seconds"
+  and $near near the new routes left to the router, in [expr {[clock seconds] - $start}] seconds"
 
 # The router works out access points only for the cells of the nets that
 # it routes. The stored ones are dropped first, because it crashes when it
