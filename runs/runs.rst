@@ -53,6 +53,9 @@ R25    kenton_hre, R24 delay cells   sign-off (9)  +3.9       --           -9.0 
 R26    hre_port, clean make signoff  sign-off      +7.8       0            +5.5       --        0      17,748 die
 R26    kenton_hre, after its ECO     sign-off      +3.9       0            -9.0       --        0      168,140 die
 R26    both levels, flat             flat timing   +2.0       0            -12.0      --        --     --
+R27    hre_port, gate-enable cells   sign-off      +31.2      0            +4.7       --        0      17,748 die
+R27    kenton_hre, Vt swaps only     sign-off (10) +24.8      0            +12.8      --        0      168,140 die
+R27    both levels, flat             flat timing   +15.7      0            +5.8       --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -68,3 +71,5 @@ R26    both levels, flat             flat timing   +2.0       0            -12.0
     ``make signoff``.
 (9) Groups parasitics, slack, electrical and routing only, on R24's top after the ECO
     stage of ``3773a92``; no record.
+(10) Continued by hand on R27's build after the ECO's swap step stopped on an escaped
+     instance name; run without ``--record``. Not a clean ``make signoff``.

@@ -25,10 +25,23 @@ listed in `signoff/pending` and the flat-timing ones under Status. The commits a
 `3773a92` change only the records, the documents and `signoff/pending`, which R26 ran
 without (so its top verdict is FAIL rather than OPEN).
 
-The remaining hold miss is set inside the partition: `ft_in[512]` is the enable of the
-feedthrough's route-field clock gate on the second level of the partition's tree, which
-leaves the top a 17 ps window that no delay cell fits (run R25; Kenton-HRE
-specification, section 11).
+After the release, run R27 (commit `ab17d43`, a `make signoff` from a clean checkout
+that stopped in the top's ECO on a name-reading fault of its Vt-swap step, fixed in
+`ef171b5` and continued by hand on the same build; not a clean run) cured the top's
+hold miss inside the partition's tree: the branch delay of each gated branch stands
+ahead of its clock gate, and the inputs that enable a gate take delay cells on their
+register side (Kenton-HRE specification, section 8.4). The hold need of `ft_in[512]`
+fell from 128.0 to 18.9 ps at the fast corner. The top then met hold at every corner
+before any repair, setup reached +24.8 ps after three Vt swaps, and every check of its
+sign-off run passed except those that follow from the partition's run and the pending
+rows that no longer had a miss under them. Flat timing of all nine netlists passed
+setup and hold in both modes at every corner. R27's partition failed its sign-off on
+one pin's slew (320.1 ps against 320 ps) with hold at +4.7 ps; the partition's ECO now
+buffers such nets and keeps 6 ps of hold margin, and its routing of the new wires
+leaves 3 end-of-line markers on M4 (trial on R27's partition, pending). Partition-to-
+partition skew in flat timing still fails in mode func, now with the opposite sign
+(-36.0 to -57.7 ps on the core bus). Figures from R27 are in its record; the table
+below stays R26's.
 
 ## Targets and results
 
@@ -45,14 +58,14 @@ typical-only views are estimates. Rows that name R24 only are from the run befor
 | Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R26, from a clean checkout |
 | Static IR drop, partition | 1.0% | 0.36% (2.5 mV), fed over its M6 pins | R24 (partition run) |
 | Core clock, top, setup | 1.0 GHz | +3.9 ps; R24 before its ECO: +7.7 ps | R26 (top after its ECO) |
-| Hold, top | >= 0 | **-9.0 ps fast** (3 endpoints, `ft_in[512]` of u_port6, 4 and 0); typical and slow pass; R24 before its ECO: -29.4 ps fast, -12.2 ps typical | R26 (top after its ECO) |
+| Hold, top | >= 0 | **-9.0 ps fast** (3 endpoints, `ft_in[512]` of u_port6, 4 and 0); typical and slow pass; R24 before its ECO: -29.4 ps fast, -12.2 ps typical; R27: +9.7, +15.7 and +12.8 ps at the slow, typical and fast corners with no hold repair | R26 (top after its ECO), R27 |
 | Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R26 |
 | Port skew and clock slew, top | 50 ps, 60 ps | port skew 34.7 ps, clock slew 53.0 ps | R26 |
 | Full sign-off run, top | SIGNOFF PASS | **SIGNOFF FAIL**: 28 passed, slack failed (hold), recorded | R26, from a clean checkout |
 | Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.48%, with 174.3 mW in the block | R26 |
 | DRC, top | 0 markers | 0 markers | R26 |
 | Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R26 |
-| Flat timing across both levels | met | mode func: setup +2.0 ps slow; hold +18.6 ps slow, +3.5 ps typical, **-12.0 ps fast** (receive valids into `ft_in[512]` of the north partitions); **partition-to-partition skew 33.9 to 51.0 ps slow, 32.3 to 44.7 ps typical, 30.4 to 39.6 ps fast** (bar 30 ps); mode shift passes at all three corners | R26, flat timing of all six runs |
+| Flat timing across both levels | met | mode func: setup +2.0 ps slow; hold +18.6 ps slow, +3.5 ps typical, **-12.0 ps fast** (receive valids into `ft_in[512]` of the north partitions); **partition-to-partition skew 33.9 to 51.0 ps slow, 32.3 to 44.7 ps typical, 30.4 to 39.6 ps fast** (bar 30 ps); mode shift passes at all three corners; R27: setup and hold pass in both modes at every corner (hold +5.8 ps fast), skew -36.0 to -57.7 ps on the core bus | R26, R27, flat timing of all six runs |
 | Line rate, sustained workload | 100% | 100% | bench run `workload`, R26 |
 | Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R26 |
 | Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R26 |
@@ -105,19 +118,17 @@ Closed:
   input.
 
 Open:
-- Top hold (R26): -9.0 ps at the fast corner on `ft_in[512]` of u_port6, u_port4 and
-  u_port0 (3 endpoints). The top's ECO now puts delay cells before one pin of each hold
-  path that the resizer leaves, which mended the idle detectors and `rx_valid` (R24:
-  -29.4 ps on 11 endpoints). At `ft_in[512]` the partition's route-field clock gate takes
-  the pin as its enable on the second level of its tree, so the pin needs 48.5 ps of
-  setup and 119.0 ps of hold at the fast corner; the 17 ps window left at the top is
-  narrower than any cell's spread between the corners (R25). A trial partition with the
-  gate's branch delay ahead of the gate narrowed the pin's need by 16.7 ps (R25, not
-  committed, not run at the top).
-- Flat timing (R26): hold -12.0 ps fast on the same pins; partition-to-partition skew
-  30.4 to 51.0 ps against the 30 ps bar in mode func, between the partition's core-side
-  output registers and its feedthrough input registers and from the south partitions'
-  later pins; not yet attempted inside the partition's tree.
+- No clean `make signoff` has yet run with the partition tree of R27: R27 stopped in
+  the top's ECO and was continued by hand.
+- Partition ECO routing: with the slew buffer and the 6 ps hold margin, the ECO's
+  detailed routing leaves 3 `Lef58EolKeepOut` markers on M4 between a net held as fixed
+  shapes and a rerouted one (trial on R27's partition, `signoff/pending`). Holding every
+  net gave 5 markers, holding none stopped the router on DRT-1231 (R27, section 4).
+- Flat timing (R27): partition-to-partition skew in mode func fails on the core bus,
+  -36.0 to -41.6 ps fast, -43.6 to -48.9 ps typical, -53.6 to -57.7 ps slow (bar 30 ps),
+  between the north partitions' `u_crc.out_*` registers and the south partitions'
+  feedthrough registers, whose clock now arrives earlier; the feedthrough bus lies
+  within -19.8 and +4.0 ps. Mode shift passes.
 - The eight partition clock pins are trimmed at the tree stage on placement parasitics,
   not on extracted ones.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
