@@ -112,6 +112,26 @@ north partition's ``u_crc.out_*`` registers and the south partition's
 ``u_feedthrough.feed_route_fields`` or ``feed_data`` registers, whose clock now arrives
 earlier. The feedthrough bus lies within -19.8 and +4.0 ps.
 
+Where the core bus's skew comes from, read in flat timing at the fast corner (latest
+clock arrival at each group's registers, ps, R26 and R27's sign-off folders, a probe
+outside ``make flat``):
+
+=================================================  ==============  ==============
+Registers                                          R26             R27
+=================================================  ==============  ==============
+``u_port0/u_crc.out_route_status`` (north, launch)  534.6           540.8
+``u_port1/u_crc.out_route_status`` (south)          550.9           528.1
+``u_port1/u_feedthrough.feed_route_fields``         547.8           515.1
+  (south, capture)
+=================================================  ==============  ==============
+
+The south partitions' clock pins now arrive about 13 ps before the north ones (R26:
+16 ps after), and inside the partition the feedthrough's route-field registers take
+their clock 13 ps before the core-side output registers (R26: 3 ps). The first comes
+from the top's pin trim, which is made at the tree stage on placement parasitics; the
+second from the partition's balance, which holds each branch's mean within 10 ps of the
+latest branch's.
+
 The picture of the routed top is ``runs/images/kenton_hre_6_final_r27.png``.
 
 4 Partition ECO trials on R27's routed partition

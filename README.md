@@ -156,7 +156,7 @@ KLayout and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS with the top's ECO, their full sign-off runs, flat timing, the target checks, the channel-wire count, the top's scan shift and the power ratio on the final databases, and the hand-off views |
 | `make layout` | Both levels to GDS, the partition's hand-off views and the top's ECO |
 | `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
-| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the hold ECO on the routed partition, which the views and the top read |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the hold and slew ECO on the routed partition, which the views and the top read |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | The top to a stage; `top-eco` times the routed top on sign-off's parasitics at three corners and writes the variant `eco`, which sign-off reads by default: setup misses are mended by Vt swaps without touching a wire, hold misses by delay cells with every signal net routed again (`top-eco-only` starts from the routed top on hand; `-D variant=base` reads the top before it) |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
