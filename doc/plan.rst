@@ -743,9 +743,11 @@ hold at the fast corner, against 40.4 ps after and 72.5 ps after at the data pin
 it (R24's fast view). The window left at the top, 17 ps between setup at the slow corner
 and hold at the fast corner, is narrower than any delay cell's spread between the two
 corners, so the top's delay cells (section 11.1) leave up to 9.0 ps of hold at three
-north partitions' ``ft_in[512]`` (R25). The cure lies in the partition: a trial with the gate's
-branch delay ahead of the gate narrowed the pin's need by 16.7 ps (R25, not yet run at
-both levels).
+north partitions' ``ft_in[512]`` (R25). The partition's tree therefore puts the gate's
+branch delay ahead of the gate and delay cells on the pin's register side (section
+8.4). The pin then needs 28.2 ps of setup and 18.9 ps of hold at the fast corner, and
+125.7 ps of setup at the slow corner, and the top meets hold at every corner with no
+repair (R27).
 
 The partition's timing views are scalar. Each input's setup is characterised at an
 input transition of 60 ps and its hold at none, and the clock pin at 15 ps; the views
@@ -802,7 +804,10 @@ the smallest delay cell that reaches the hold margin, or the largest that keeps 
 margin of 10 ps, up to three in series. The resizer's own buffers go at the driver of a
 shared net, where the other loads' setup slack bars them (R24: it stopped at -31.8 ps
 on ``g_port[2].u_idle.remaining[6]``). On R24's top the step lifted the fast corner's
-worst hold from -29.4 ps to -9.0 ps at sign-off, with setup at +3.9 ps (R25).
+worst hold from -29.4 ps to -9.0 ps at sign-off, with setup at +3.9 ps (R25). With the
+partition's gate-enable delay cells of section 8.4, the routed top met hold at every
+corner before the repair (fast corner +12.8 ps at sign-off), and the stage made only
+three Vt swaps (R27).
 
 12 Bus plan
 ===========
