@@ -152,8 +152,13 @@ reserve, and a ``BUFx4_ASAP7_75t_R`` at the driver of every net whose loads come
   +31.10 ps. A sign-off run of the groups parasitics, slack, electrical, routing, DRC
   and LVS passed all of them but ``routing``, with 3 ``Lef58EolKeepOut`` markers on M4
   between a held net (``_13037_``) and a rerouted one (``net4454``).
-* No net held: detailed routing stopped on DRT-1231 (a scan-enable pin without an
-  access point), as the access points are dropped before it.
+* No net held: detailed routing stopped on DRT-1231 (``u_parser.receive_data[304]``'s
+  scan enable without an access point), as the access points are dropped before it.
+* A second ring, the nets near the guides of the first ring's nets, left to the router
+  as well (29,952 nets, 5,120 held): the same DRT-1231 on the same pin.
 
-The second form is committed (``bd15895``). The run that follows R27 uses it, and the
-markers are expected there too; the cure is still open.
+The second form is committed (``bd15895``). The run started after R27 uses it, and its
+partition sign-off shows the same 3 markers with every other check passing (setup
++31.1 ps, hold +6.1 ps). The cure is still open. The top's ECO, which met DRT-1231 the
+same way in R20, routes every signal net anew from its guides with the clock nets kept,
+and ends clean (R26); that is the next form to try here.
