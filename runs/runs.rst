@@ -56,6 +56,7 @@ R26    both levels, flat             flat timing   +2.0       0            -12.0
 R27    hre_port, gate-enable cells   sign-off      +31.2      0            +4.7       --        0      17,748 die
 R27    kenton_hre, Vt swaps only     sign-off (10) +24.8      0            +12.8      --        0      168,140 die
 R27    both levels, flat             flat timing   +15.7      0            +5.8       --        --     --
+R28    hre_port, ECO slew buffer     sign-off (11) +31.1      0            +6.1       --        0      17,748 die
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -73,3 +74,8 @@ R27    both levels, flat             flat timing   +15.7      0            +5.8 
     stage of ``3773a92``; no record.
 (10) Continued by hand on R27's build after the ECO's swap step stopped on an escaped
      instance name; run without ``--record``. Not a clean ``make signoff``.
+(11) Partition part of a ``make signoff`` from a clean clone of ``b31b333``, moved on to
+     ``bd15895`` and ``34f78af`` before its partition ECO (both change only the ECO
+     scripts and the pending list); ``routing`` fails on 3 M4 markers, every other check
+     passes. The run was still going when this table was last written (R27 record,
+     section 4).

@@ -122,7 +122,7 @@ Open:
   the top's ECO and was continued by hand.
 - Partition ECO routing: with the slew buffer and the 6 ps hold margin, the ECO's
   detailed routing leaves 3 `Lef58EolKeepOut` markers on M4 between a net held as fixed
-  shapes and a rerouted one (trial on R27's partition, `signoff/pending`). Holding every
+  shapes and a rerouted one (trial on R27's partition and R28's partition sign-off, `signoff/pending`). Holding every
   net gave 5 markers, holding none stopped the router on DRT-1231 (R27, section 4).
 - Flat timing (R27): partition-to-partition skew in mode func fails on the core bus,
   -36.0 to -41.6 ps fast, -43.6 to -48.9 ps typical, -53.6 to -57.7 ps slow (bar 30 ps),
