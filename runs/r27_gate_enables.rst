@@ -157,8 +157,8 @@ reserve, and a ``BUFx4_ASAP7_75t_R`` at the driver of every net whose loads come
 * A second ring, the nets near the guides of the first ring's nets, left to the router
   as well (29,952 nets, 5,120 held): the same DRT-1231 on the same pin.
 
-The second form is committed (``bd15895``). Run R28, a ``make signoff`` started after R27, uses it, and its
-partition sign-off shows the same 3 markers with every other check passing (setup
-+31.1 ps, hold +6.1 ps). The cure is still open. The top's ECO, which met DRT-1231 the
-same way in R20, routes every signal net anew from its guides with the clock nets kept,
-and ends clean (R26); that is the next form to try here.
+The second form is committed (``bd15895``). Run R28, a ``make signoff`` started after
+R27, uses it, and its partition sign-off shows the same 3 markers with every other check
+passing (setup +31.1 ps, hold +6.1 ps). The cure is still open. The top's ECO, which met
+DRT-1231 the same way in R20, routes every signal net anew from its guides with the
+clock nets kept, and ends clean (R26); that is the next form to try here.
