@@ -57,6 +57,8 @@ R27    hre_port, gate-enable cells   sign-off      +31.2      0            +4.7 
 R27    kenton_hre, Vt swaps only     sign-off (10) +24.8      0            +12.8      --        0      168,140 die
 R27    both levels, flat             flat timing   +15.7      0            +5.8       --        --     --
 R28    hre_port, ECO slew buffer     sign-off (11) +31.1      0            +6.1       --        0      17,748 die
+R28    kenton_hre, Vt swaps only     sign-off (11) +22.3      0            +15.4 (5)  --        0      168,140 die
+R28    both levels, flat             flat timing   +11.3      0            +7.1       --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -77,5 +79,6 @@ R28    hre_port, ECO slew buffer     sign-off (11) +31.1      0            +6.1 
 (11) Partition part of a ``make signoff`` from a clean clone of ``b31b333``, moved on to
      ``bd15895`` and ``34f78af`` before its partition ECO (both change only the ECO
      scripts and the pending list); ``routing`` fails on 3 M4 markers, every other check
-     passes. The run was still going when this table was last written (R27 record,
-     section 4).
+     passes. The top's sign-off: 28 checks pass, ``levels`` fails on the partition. Flat
+     setup and hold pass everywhere; skew fails at the slow corner (-31.1 to +38 ps) and
+     typical (30.3 ps). Ended 01:08 with exit 2; no record of its own yet.

@@ -41,7 +41,9 @@ buffers such nets and keeps 6 ps of hold margin, and its routing of the new wire
 leaves 3 end-of-line markers on M4 (trial on R27's partition, pending). Partition-to-
 partition skew in flat timing still fails in mode func, now with the opposite sign
 (-36.0 to -57.7 ps on the core bus). Figures from R27 are in its record; the table
-below stays R26's.
+below stays R26's. R28 (clean clone, ECO scripts moved on before its partition ECO)
+signed off every top check but `levels`, which follows its partition's 3 routing
+markers; flat setup and hold passed, skew missed by up to 8 ps (run table).
 
 ## Targets and results
 
