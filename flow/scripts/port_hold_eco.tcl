@@ -180,123 +180,40 @@ check_placement -verbose
 # Routing of the touched nets
 # ----------------------------------------------------------------------
 
-# Split nets without wires
+# Every signal net is routed anew from its global routing guides, which
+# stay in the database, and the clock nets keep their wires, as the top's
+# ECO does. Two other forms were tried on R27's partition and R28 ran the
+# second: lending every routed net to the router as fixed shapes left five
+# M4 end-of-line and spacing markers between a held net and a new one,
+# because held shapes are kept only to plain spacing; lending only the
+# nets away from the new routes (1 um from their guides) left three
+# Lef58EolKeepOut markers on M4 at sign-off (R28). Keeping the other wires
+# as they were, not held, stopped on DRT-1231 at an untouched pin
+# (u_parser.receive_data[304]/SE), since the router works out access
+# points afresh and an old wire may meet a pin away from its new one.
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+set rerouted 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "port_hold_eco: $rerouted nets routed anew, $kept clock nets keep their wires"
 log_cmd global_route -end_incremental
 
-# The router's first pass visits every net that it routes or may rip up,
-# and on this block that pass alone runs for half an hour. Each routed net
-# is therefore lent to it as a special net, with its wires copied as fixed
-# shapes and the wires themselves detached, and gets them back afterwards.
-# Their global routing guides are dropped, because the router rejects a
-# guide on a special net and nothing after detailed routing reads them.
-#
-# A net with a wire near the new routes is not held, so that the router
-# keeps it to the full rule set and can move it: held shapes are kept
-# only to plain spacing, and R27's trial left five M4 end-of-line and
-# spacing markers between a held net and a new one. Near means within the
-# halo of a global routing guide of a net still to be routed.
-set halo [expr {int(1.0 * $dbu)}]
-set bin [expr {int(5.0 * $dbu)}]
-set region [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set bx [expr {([$box xMin] - $halo) / $bin}]} {$bx <= ([$box xMax] + $halo) / $bin} {incr bx} {
-      for {set by [expr {([$box yMin] - $halo) / $bin}]} {$by <= ([$box yMax] + $halo) / $bin} {incr by} {
-        dict lappend region "$bx,$by" [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                                         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      }
-    }
-  }
-}
-
-proc near_region {region bin x0 y0 x1 y1} {
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $region "$bx,$by"]} {
-        continue
-      }
-      foreach box [dict get $region "$bx,$by"] {
-        lassign $box rx0 ry0 rx1 ry1
-        if {$x0 <= $rx1 && $x1 >= $rx0 && $y0 <= $ry1 && $y1 >= $ry0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set iterator [odb::dbWirePathItr]
-set held {}
-set near 0
-set start [clock seconds]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
-  }
-  set is_near 0
-  $iterator begin $wire
-  while {!$is_near && [$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[near_region $region $bin [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set is_near 1
-        break
-      }
-    }
-  }
-  if {$is_near} {
-    incr near
-    continue
-  }
-  set swire [odb::dbSWire_create $net ROUTED]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y COREWIRE
-      } else {
-        set dx [expr {[$shape xMax] - [$shape xMin]}]
-        set dy [expr {[$shape yMax] - [$shape yMin]}]
-        if {$dx >= $dy} {
-          set direction $odb::dbSBox_HORIZONTAL
-        } else {
-          set direction $odb::dbSBox_VERTICAL
-        }
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] COREWIRE $direction [expr {min($dx, $dy)}]
-      }
-    }
-  }
-  $wire detach
-  $net clearGuides
-  $net setSpecial
-  lappend held $net $wire
-}
-puts "port_hold_eco: [expr {[llength $held] / 2}] routed nets held as fixed shapes\
-  and $near near the new routes left to the router, in [expr {[clock seconds] - $start}] seconds"
-
-# The router works out access points only for the cells of the nets that
-# it routes. The stored ones are dropped first, because it crashes when it
-# writes a mix of old and new ones back.
+# The stored access points are dropped, because the router crashes when
+# it writes a mix of old and new ones back.
 foreach access_point [$block getAccessPoints] {
   odb::dbAccessPoint_destroy $access_point
 }
@@ -306,12 +223,6 @@ log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/6_0_hold_eco_drc.rpt \
   -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Held wires back
-foreach {net wire} $held {
-  $net destroySWires
-  $net clearSpecial
-  $wire attach $net
-}
 if {$violations > 0} {
   error "port_hold_eco: $violations routing violations remain"
 }
