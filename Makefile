@@ -91,6 +91,11 @@ PORT_ECO_SLEW_LIMIT  = 320
 PORT_ECO_SLEW_MARGIN = 10
 PORT_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 
+# Clock trim of the bus register groups on sign-off's parasitics: the
+# least narrowing (ps) that a Vt swap must give, and the most swaps
+PORT_ECO_TRIM_STEP   = 0.5
+PORT_ECO_TRIM_MOVES  = 20
+
 PORT_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
                 WORK_HOME=$(PORT_WORK) FLOW_VARIANT=$(PORT_ECO_VARIANT) \
@@ -107,7 +112,8 @@ port-eco: port-final
 	    ECO_SOURCE_RESULTS=$(PORT_RESULTS) ECO_PARASITICS=$(PORT_ECO_PARASITICS) \
 	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) ECO_SETUP_RESERVE=$(PORT_ECO_SETUP_RESERVE) \
 	    ECO_SLEW_LIMIT=$(PORT_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
-	    ECO_SLEW_BUFFER=$(PORT_ECO_SLEW_BUFFER)
+	    ECO_SLEW_BUFFER=$(PORT_ECO_SLEW_BUFFER) \
+	    ECO_TRIM_STEP=$(PORT_ECO_TRIM_STEP) ECO_TRIM_MOVES=$(PORT_ECO_TRIM_MOVES)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.

@@ -155,6 +155,10 @@ TOP_ECO_CORNERS     = slow typical fast
 TOP_ECO_SETUP_MARGIN = 10
 # Delay cells in series before one pin, at most (top_hold_cells.tcl)
 TOP_ECO_HOLD_CELLS_CHAIN = 3
+# Partition clock pin trim on sign-off's parasitics (clock_trim.tcl): the
+# least narrowing (ps) that a Vt swap must give, and the most swaps
+TOP_ECO_TRIM_STEP   = 0.5
+TOP_ECO_TRIM_MOVES  = 20
 TOP_ECO_TYPICAL     = $$(TC_NLDM_LIB_FILES) $$(PARTITION_VIEWS)/hre_port_typical.lib $$(SRAM_LIBS)
 
 TOP_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -178,7 +182,8 @@ top-eco-only:
 	$(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	    CORNERS="$(TOP_ECO_CORNERS)" TYPICAL_LIB_FILES='$(TOP_ECO_TYPICAL)' \
 	    ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS) ECO_PARASITICS=$(TOP_ECO_SIGNOFF)/parasitics \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_CELLS_CHAIN=$(TOP_ECO_HOLD_CELLS_CHAIN)
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_CELLS_CHAIN=$(TOP_ECO_HOLD_CELLS_CHAIN) \
+	    ECO_TRIM_STEP=$(TOP_ECO_TRIM_STEP) ECO_TRIM_MOVES=$(TOP_ECO_TRIM_MOVES)
 	if [ -f $(TOP_ECO_RESULTS)/6_0_eco_swaps.txt ]; then \
 	    $(TOP_ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
 	        ECO_SOURCE_RESULTS=$(TOP_BASE_RESULTS); \

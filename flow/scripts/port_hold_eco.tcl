@@ -36,6 +36,25 @@ report_worst_slack -min
 report_worst_slack -max
 
 # ----------------------------------------------------------------------
+# Clock groups of the partition-to-partition buses
+# ----------------------------------------------------------------------
+
+# The receive registers (the feedthrough bus's capture side), the
+# feedthrough registers (its launch side and the core bus's capture side)
+# and the core-side output registers (the core bus's launch side) take
+# their clock together within the step, by Vt swaps of their branches'
+# cells (clock_trim.tcl), ahead of the hold repair, which then sees the
+# trimmed clock. Every 16th register of each group is sampled.
+source [file join [file dirname [info script]] clock_trim.tcl]
+set trim_groups [dict create \
+  receive     [clock_trim::register_sample [get_ports {rx_data[*]}] input 16] \
+  feedthrough [clock_trim::register_sample [get_ports {ft_in[*]}] input 16] \
+  core        [clock_trim::register_sample [get_ports {core_data[*]}] output 16]]
+set trim_swaps [clock_trim::run $trim_groups {slow fast} $::env(ECO_TRIM_STEP) $::env(ECO_TRIM_MOVES)]
+report_worst_slack -min
+report_worst_slack -max
+
+# ----------------------------------------------------------------------
 # Hold endpoints
 # ----------------------------------------------------------------------
 
@@ -272,5 +291,10 @@ foreach entry $slew_insts {
   foreach load $loads {
     puts $report [format "%-50s %-20s %8.2f" $load [$inst getName] [get_property [get_pins $load] slew_max]]
   }
+}
+puts $report ""
+puts $report [format "%-50s %s" "clock cell" "trimmed to"]
+foreach {name master} $trim_swaps {
+  puts $report [format "%-50s %s" $name $master]
 }
 close $report

@@ -96,6 +96,22 @@ read_signoff_parasitics
 report_corner_slack "before the repair, on sign-off's parasitics"
 report_check_types -max_slew -max_capacitance -violators
 
+# The eight partition clock pins, trimmed to each other at the tree stage
+# on placement parasitics, take their clock together within the step on
+# sign-off's parasitics, by Vt swaps of the partitions' tree below its
+# split (clock_trim.tcl). The swaps keep every footprint, so they reach
+# the routed top by the swap step below with every wire kept.
+source [file join [file dirname [info script]] clock_trim.tcl]
+set trim_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set trim_groups [$inst getName] [list [get_pins [$inst getName]/clk]]
+  }
+}
+set trim_swaps [clock_trim::run $trim_groups $::env(CORNERS) $::env(ECO_TRIM_STEP) $::env(ECO_TRIM_MOVES)]
+set trimmed [dict create {*}$trim_swaps]
+report_corner_slack "after the clock trim"
+
 # Setup misses are mended by Vt swaps alone, which keep every cell's
 # footprint and pins, so that no wire moves and no net needs routing. R22
 # missed by 5.3 ps on one endpoint of the core reset's fan-out.
@@ -184,6 +200,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} {
     incr added
+  } elseif {[dict exists $trimmed $name] && [dict get $trimmed $name] eq [[$inst getMaster] getName]} {
+    # A trimmed clock cell keeps its footprint, place and wires
+    continue
   } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     incr resized
     $inst setPlacementStatus PLACED
