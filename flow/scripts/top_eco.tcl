@@ -110,6 +110,13 @@ foreach inst [$block getInsts] {
 }
 set trim_swaps [clock_trim::run $trim_groups $::env(CORNERS) $::env(ECO_TRIM_STEP) $::env(ECO_TRIM_MOVES)]
 set trimmed [dict create {*}$trim_swaps]
+# The trial swaps leave the resizer's parasitics state inconsistent, and
+# the setup swaps below then stopped on EST-0104 (trial on R29's top): the
+# estimate and sign-off's parasitics are read again, as at the start
+if {[llength $trim_swaps]} {
+  log_cmd estimate_parasitics -placement
+  read_signoff_parasitics
+}
 report_corner_slack "after the clock trim"
 
 # Setup misses are mended by Vt swaps alone, which keep every cell's
