@@ -92,9 +92,16 @@ PORT_ECO_SLEW_MARGIN = 10
 PORT_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 
 # Clock trim of the bus register groups on sign-off's parasitics: the
-# least narrowing (ps) that a Vt swap must give, and the most swaps
+# least narrowing (ps) that a Vt swap must give, and the most swaps. Off
+# (no swap): in trial T30 on R29's databases the trim aligned the groups'
+# means and the feedthrough bus (flat skew -13.8 to +10.3 ps against +35
+# to +38 in R28), but it took the receive branch 17 ps earlier, and flat
+# setup then missed by 0.7 ps on rx_valid into receive_start at the slow
+# corner; the core bus's route-field pairs stayed at -32.9 ps, since the
+# route-status registers were in no group. The trim waits for an
+# objective on the buses' register pairs with moves that only delay.
 PORT_ECO_TRIM_STEP   = 0.5
-PORT_ECO_TRIM_MOVES  = 20
+PORT_ECO_TRIM_MOVES  = 0
 
 PORT_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
