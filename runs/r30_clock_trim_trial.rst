@@ -101,6 +101,12 @@ no trim group held them. The setup miss is ``rx4_valid`` into
 
 The trim of the top's partition pins works as a swap-only ECO and stays in the flow
 (``TOP_ECO_TRIM_MOVES`` = 20). The partition's trim is switched off
-(``PORT_ECO_TRIM_MOVES`` = 0, ``ee00517``) until its objective reads the buses' register
-pairs (route-status to route-field included) and its moves only delay early branches,
-so that no input budget loses time. Skew stays open.
+(``PORT_ECO_TRIM_MOVES`` = 0, ``ee00517``). Two causes remain in the partition, read
+from this trial: the route-status registers (launch side of ``core_route``) hang on the
+free branch, about 30 ps after the data branches at the slow corner, so the route-field
+pairs need the feedthrough branch later by about that much, more than Vt swaps of its
+few cells give; and the level buffer that the trim made faster also feeds the free
+branch, whose receive-start register then lost the 0.7 ps. The next form of the
+partition's trim reads the buses' register pairs themselves, delays early branches
+only (delay buffers ahead of their clock gates, as the tree stage places them, routed
+by the ECO) and keeps the free branch where it is. Skew stays open.
