@@ -761,8 +761,13 @@ parasitics of a sign-off run on that database. An endpoint with less than 30 ps 
 setup slack is left, and a cell is not lengthened below 3 ps of setup slack. The same
 stage buffers every net whose loads come within 10% of the 320 ps slew limit at the slow
 corner, with a ``BUFx4_ASAP7_75t_R`` at the driver for those loads (R27: one register
-output with eight loads reached 320.1 ps). The partition's views and GDS come from
-this final database, and the top reads nothing earlier.
+output with eight loads reached 320.1 ps). Every signal net is then routed anew from
+its global routing guides, and the clock nets keep their wires: routing only the
+changed nets beside the others as fixed shapes left end-of-line markers on M4 (R28),
+and keeping the others' wires unheld stopped the router on a pin without an access
+point (trials on R27's partition). Routed anew, R29's partition had 0 violations after
+25 minutes. The partition's views and GDS come
+from this final database, and the top reads nothing earlier.
 
 The limit of 3% static IR drop per rail is shared between the levels, because their
 drops add. The partition's share must also cover its M6 straps between the top's M7
@@ -807,7 +812,11 @@ on ``g_port[2].u_idle.remaining[6]``). On R24's top the step lifted the fast cor
 worst hold from -29.4 ps to -9.0 ps at sign-off, with setup at +3.9 ps (R25). With the
 partition's gate-enable delay cells of section 8.4, the routed top met hold at every
 corner before the repair (fast corner +12.8 ps at sign-off), and the stage made only
-three Vt swaps (R27).
+three Vt swaps (R27). In R29 its four setup swaps broke hold at the fast corner
+(-5.28 ps on a scan input), and the repair with a full reroute closed it (+18.2 ps at
+sign-off). Ahead of the setup swaps, the stage trims the eight partition clock pins to
+each other on sign-off's parasitics by Vt swaps of the partitions' tree below its
+split, which keep every wire (R30: spread 9.5 to 5.5 ps).
 
 12 Bus plan
 ===========

@@ -59,6 +59,11 @@ R27    both levels, flat             flat timing   +15.7      0            +5.8 
 R28    hre_port, ECO slew buffer     sign-off (11) +31.1      0            +6.1       --        0      17,748 die
 R28    kenton_hre, Vt swaps only     sign-off (11) +22.3      0            +15.4 (5)  --        0      168,140 die
 R28    both levels, flat             flat timing   +11.3      0            +7.1       --        --     --
+R29    hre_port, ECO routes anew     sign-off (12) +30.8      0            +5.8       --        0      17,748 die
+R29    kenton_hre, after its ECO     sign-off      +18.7      0            +18.2      --        0      168,142 die
+R29    both levels, flat             flat timing   +7.3       0            +6.7       --        --     --
+R30    both levels, clock trim       trial (13)    +13.6      0            +15.9      --        --     --
+R30    both levels, flat             flat timing   -0.7       -0.7         +6.5       --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -82,3 +87,12 @@ R28    both levels, flat             flat timing   +11.3      0            +7.1 
      passes. The top's sign-off: 28 checks pass, ``levels`` fails on the partition. Flat
      setup and hold pass everywhere; skew fails at the slow corner (-31.1 to +38 ps) and
      typical (30.3 ps). Ended 01:08 with exit 2; no record of its own yet.
+(12) ``make port-final`` then ``make signoff`` from a clean clone of ``ed87daa`` on a new
+     machine, moved on to ``b775481`` before the partition's ECO and to ``00e0389``
+     during the partition's sign-off, which was run again by hand on the same database
+     with the emptied pending list (its first run failed on the stale row alone). Top:
+     ``SIGNOFF PASS``, 29 checks. Flat: setup and hold pass everywhere; skew fails in
+     mode func at the slow (core -39.5, feedthrough +32.2 ps) and typical corners.
+(13) Clock trim by Vt swaps on copies of R29's routed partition and top; the top's
+     figures are from its sign-off groups parasitics, slack, clocks and electrical.
+     Flat mode func only; skew fails at the slow corner (core -32.9 ps).
