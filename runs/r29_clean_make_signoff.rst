@@ -30,11 +30,11 @@ top, synthesis to routed GDS             04:13 to 05:30  0 routing violations
 top ECO, report, GDS                     05:32 to 06:36  47 hold buffers, every net rerouted
 top sign-off                             06:37 to 07:03  ``SIGNOFF PASS``, 29 checks
 hand-off views (beside the sign-off)     06:37 to 07:03  ``VIEWS PASS``
-final checks                             from 07:03      see section 5
+final checks, views case                 07:03 to 07:27  see section 5
 =======================================  ==============  ===================================
 
-The target's exit status is 2, from the partition's first sign-off run and from the
-flat skew check.
+The target ended at 07:27 with exit status 2, from the partition's first sign-off run
+and from the flat skew check; the views' failing case failed as it must.
 
 2 Partition
 ===========
@@ -147,7 +147,28 @@ latency                                    10 cycles on every port, spread 0
 top wires in column channels               0 in each of the six
 scan shift through the routed top          35 chains, 0 errors, with the routed
                                            partition in every instance
-power ratio                                not ended when this record was written
+power ratio                                idle 5.09% of full load (15.8 of 310.9
+                                           mW), limit 15%
 hand-off views                             ``VIEWS PASS``: both levels read back in
                                            OpenROAD at every mode and corner
 =========================================  ============================================
+
+6 Worst paths, mode func
+========================
+
+From the sign-off runs' ``slack`` check (``build/signoff/*/report.json``), slack in ns:
+
+::
+
+    hre_port   setup/func/SS   0.030751 ns (at least 0), stage_pending[6]$_SDFF_PP0_/QN to gen_lane[1].u_lookup.u_route1.u_mem/ce_in
+    hre_port   hold/func/SS    0.020903 ns (at least 0), u_crc.partial_crc[41]$_DFFE_PP_/QN to u_rewrite.rewrite_data[46]$_DFFE_PP_/SI
+    hre_port   setup/func/TT   0.17615 ns (at least 0), pipe_clk_en to u_root_gate.u_icg/ENA
+    hre_port   hold/func/TT    0.013931 ns (at least 0), u_crc.partial_crc[41]$_DFFE_PP_/QN to u_rewrite.rewrite_data[46]$_DFFE_PP_/SI
+    hre_port   setup/func/FF   0.25216 ns (at least 0), pipe_clk_en to u_root_gate.u_icg/ENA
+    hre_port   hold/func/FF    0.005752 ns (at least 0), u_rewrite.rewrite_data[414]$_DFFE_PP_/QN to u_crc.partial_route_status[7]$_SDFF_PP0_/SI
+    kenton_hre setup/func/SS   0.01867 ns (at least 0), rx6_valid to g_port[6].u_idle.remaining[0]$_DFFE_PP_/D
+    kenton_hre hold/func/SS    0.025038 ns (at least 0), g_station[7].u_station.master_ack$_SDFF_PN0_/QN to g_row[1].u_row.master_ack[3]$_SDFF_PN0_/D
+    kenton_hre setup/func/TT   0.2024 ns (at least 0), rx6_valid to g_port[6].u_idle.remaining[0]$_DFFE_PP_/D
+    kenton_hre hold/func/TT    0.028893 ns (at least 0), g_station[7].u_station.master_ack$_SDFF_PN0_/QN to g_row[1].u_row.master_ack[3]$_SDFF_PN0_/D
+    kenton_hre setup/func/FF   0.30247 ns (at least 0), rx6_valid to g_port[6].u_idle.remaining[0]$_DFFE_PP_/D
+    kenton_hre hold/func/FF    0.0182 ns (at least 0), u_table_master.tbl_addr[4]$_DFFE_PP_/QN to g_port[0].u_counters.count_low[25]$_SDFF_PN0_/SI

@@ -105,7 +105,9 @@ The trim of the top's partition pins works as a swap-only ECO and stays in the f
 from this trial: the route-status registers (launch side of ``core_route``) hang on the
 free branch, about 30 ps after the data branches at the slow corner, so the route-field
 pairs need the feedthrough branch later by about that much, more than Vt swaps of its
-few cells give; and the level buffer that the trim made faster also feeds the free
+few cells give (a probe outside the flow on R29's partition, with the route-status
+registers as a fourth group and only slower flavors allowed, found one useful swap:
+spread 18.9 to 14.6 ps at the slow corner); and the level buffer that the trim made faster also feeds the free
 branch, whose receive-start register then lost the 0.7 ps. The next form of the
 partition's trim reads the buses' register pairs themselves, delays early branches
 only (delay buffers ahead of their clock gates, as the tree stage places them, routed

@@ -72,7 +72,7 @@ the SRAMs' typical-only views are estimates.
 | Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R29 |
 | Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R29 and CI |
 | Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R29 |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 4.99% (15.6 of 311.9 mW), routed partitions and R24's top with extracted wires; R29's `make power` had not ended when this table was written | `make power`, R24 |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.09% (15.8 of 310.9 mW), routed partitions and top with extracted wires | `make power`, R29 |
 
 The partition's interface budgets with their measured slack, alone and in flat
 timing, are in section 11 of the specification, and the bus plan's measured delays in
