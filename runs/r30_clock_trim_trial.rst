@@ -111,4 +111,10 @@ spread 18.9 to 14.6 ps at the slow corner); and the level buffer that the trim m
 branch, whose receive-start register then lost the 0.7 ps. The next form of the
 partition's trim reads the buses' register pairs themselves, delays early branches
 only (delay buffers ahead of their clock gates, as the tree stage places them, routed
-by the ECO) and keeps the free branch where it is. Skew stays open.
+by the ECO) and keeps the free branch where it is. A second probe on R29's partition (new nets on
+placement estimates, the rest on sign-off's parasitics) put one ``BUFx4_ASAP7_75t_L``
+ahead of the feedthrough branch's gate: that branch moved +26.7 ps at the slow corner
+and +15.3 ps at the fast one, against a gap to the receive branch of 19.0 and 8.8 ps,
+so the delay steps must be finer than a BUFx4 (a smaller buffer, or a buffer with Vt
+swaps after it), and hold inside the partition then needs its ECO (-29.9 ps at the slow
+corner with two such buffers and one ahead of the core-side gate). Skew stays open.
