@@ -134,6 +134,8 @@ Open:
   (54 minutes); it then closes.
 - No strictly clean `make signoff` at one commit yet with the ECO's new routing (R29
   was moved on twice and its partition sign-off run again), so no new release.
+- The integration notes and the hand-off views that they describe are release 1.0's
+  (R26); they are not yet brought to R29.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
