@@ -91,17 +91,16 @@ PORT_ECO_SLEW_LIMIT  = 320
 PORT_ECO_SLEW_MARGIN = 10
 PORT_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 
-# Clock trim of the bus register groups on sign-off's parasitics: the
-# least narrowing (ps) that a Vt swap must give, and the most swaps. Off
-# (no swap): in trial T30 on R29's databases the trim aligned the groups'
-# means and the feedthrough bus (flat skew -13.8 to +10.3 ps against +35
-# to +38 in R28), but it took the receive branch 17 ps earlier, and flat
-# setup then missed by 0.7 ps on rx_valid into receive_start at the slow
-# corner; the core bus's route-field pairs stayed at -32.9 ps, since the
-# route-status registers were in no group. The trim waits for an
-# objective on the buses' register pairs with moves that only delay.
+# Clock trim of the partition-to-partition buses on sign-off's parasitics
+# (clock_trim.tcl, delay_run): the least that a move must lower the worst
+# register pair (ps), the most moves, and the slew limit (ps, slow corner)
+# at the loads of a moved cell. The first form, Vt swaps on group means,
+# was taken out after trial R30: it made the receive branch 17 ps earlier
+# (flat setup -0.7 ps on rx_valid into receive_start) and left the core
+# bus's route-field pairs at -32.9 ps, since it read no register pair.
 PORT_ECO_TRIM_STEP   = 0.5
-PORT_ECO_TRIM_MOVES  = 0
+PORT_ECO_TRIM_MOVES  = 6
+PORT_ECO_TRIM_SLEW   = 45
 
 PORT_ECO_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                 DESIGN_CONFIG=$(CURDIR)/flow/hre_port/config.mk \
@@ -120,7 +119,8 @@ port-eco: port-final
 	    ECO_HOLD_MARGIN=$(PORT_ECO_HOLD_MARGIN) ECO_SETUP_RESERVE=$(PORT_ECO_SETUP_RESERVE) \
 	    ECO_SLEW_LIMIT=$(PORT_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
 	    ECO_SLEW_BUFFER=$(PORT_ECO_SLEW_BUFFER) \
-	    ECO_TRIM_STEP=$(PORT_ECO_TRIM_STEP) ECO_TRIM_MOVES=$(PORT_ECO_TRIM_MOVES)
+	    ECO_TRIM_STEP=$(PORT_ECO_TRIM_STEP) ECO_TRIM_MOVES=$(PORT_ECO_TRIM_MOVES) \
+	    ECO_TRIM_SLEW=$(PORT_ECO_TRIM_SLEW)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.

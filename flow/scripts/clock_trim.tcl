@@ -225,3 +225,306 @@ proc clock_trim::register_sample {ports direction nth} {
   }
   return $sample
 }
+
+# ----------------------------------------------------------------------
+# Delay trim on the buses' register pairs
+# ----------------------------------------------------------------------
+
+# The partition's trim. Flat timing reads, for each bit of a bus from one
+# partition to the next, the capturing register's clock arrival less the
+# launching one's, and bars more than 30 ps either way. Every partition is
+# the same, so the partition alone holds both ends of each pair: the
+# launching registers behind one of its outputs and the capturing ones
+# behind the input that the output reaches in the next partition. The
+# clock pins' own offsets are the top's, which trims them there.
+#
+# The moves are the tree stage's delay buffers ahead of the clock gates
+# (clock_delay_*): each may take another buffer or delay cell of the
+# platform in any Vt flavor, so a branch moves by steps of a few ps. A
+# move must not make any branch earlier, so that no input path loses
+# setup and the free branch stays where it is (R30 lost 0.7 ps of flat
+# setup when a shared buffer was made faster). Each move is judged on the
+# worst pair at every corner; the shift of each group of registers that
+# shares its delay buffers is read at sampled registers, and the whole set
+# of pairs is read again on the timing after each move.
+
+# Clock pins of the registers behind a pin (input: the registers that it
+# feeds; output: those that feed it), SRAMs and clock gates left out
+proc clock_trim::register_clocks {pin direction} {
+  if {$direction eq "input"} {
+    set found [get_fanout -from $pin -endpoints_only -flat]
+  } else {
+    set found [get_fanin -to $pin -startpoints_only -flat]
+  }
+  set names {}
+  foreach end $found {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    set inst [$end instance]
+    set ref [get_property $inst ref_name]
+    if {[string match fakeram* $ref] || [string match ICG* $ref]} {
+      continue
+    }
+    set clock [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock ne ""} {
+      lappend names [get_full_name $clock]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Register pairs of a bus. bits: list of {output input}, the partition's
+# output and the input of the next partition that it reaches. Returns a
+# list of {launch clock pins} {capture clock pins}, one entry a bit.
+proc clock_trim::bus_pairs {bits} {
+  set pairs {}
+  foreach bit $bits {
+    lassign $bit output input
+    set launch  [register_clocks [get_ports $output] output]
+    set capture [register_clocks [get_ports $input] input]
+    if {[llength $launch] && [llength $capture]} {
+      lappend pairs [list $launch $capture]
+    }
+  }
+  if {![llength $pairs]} {
+    error "clock_trim: no register pair on [llength $bits] bits"
+  }
+  return $pairs
+}
+
+# Arrival (midpoint) of each named clock pin at each corner:
+# dict pin -> corner -> ps
+proc clock_trim::arrivals {names corners} {
+  set result [dict create]
+  foreach name $names {
+    set pin [get_pins $name]
+    foreach corner $corners {
+      dict set result $name $corner [arrival $pin $corner]
+    }
+  }
+  return $result
+}
+
+# Worst pair over the buses and corners, with arrivals shifted by group:
+# returns {skew ps} {bus corner launch capture}
+proc clock_trim::worst_pair {buses arrivals corners {shifts {}} {group_of {}}} {
+  set worst 0.0
+  set where {}
+  dict for {bus pairs} $buses {
+    foreach pair $pairs {
+      lassign $pair launch capture
+      foreach corner $corners {
+        foreach l $launch {
+          set tl [dict get $arrivals $l $corner]
+          if {[dict size $shifts]} {
+            set tl [expr {$tl + [dict get $shifts [dict get $group_of $l] $corner]}]
+          }
+          foreach c $capture {
+            set tc [dict get $arrivals $c $corner]
+            if {[dict size $shifts]} {
+              set tc [expr {$tc + [dict get $shifts [dict get $group_of $c] $corner]}]
+            }
+            set skew [expr {$tc - $tl}]
+            if {abs($skew) > abs($worst) || $where eq {}} {
+              set worst $skew
+              set where [list $bus $corner $l $c]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [list $worst $where]
+}
+
+# The tree stage's delay buffers ahead of a register's clock pin, upstream
+# first, as an ordered list of instance names
+proc clock_trim::delay_buffers_ahead {pin_name} {
+  set found {}
+  set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+  while {$net ne "NULL"} {
+    set up [upstream $net]
+    if {$up eq {}} {
+      break
+    }
+    lassign $up inst input is_gate
+    if {[string match clock_delay_* [$inst getName]]} {
+      set found [linsert $found 0 [$inst getName]]
+    }
+    set net [$input getNet]
+  }
+  return $found
+}
+
+# Buffers and delay cells that may stand in for a delay buffer
+proc clock_trim::delay_masters {} {
+  set found {}
+  foreach stem {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
+    foreach flavor {R L SL} {
+      if {[[ord::get_db] findMaster ${stem}_ASAP7_75t_$flavor] ne "NULL"} {
+        lappend found ${stem}_ASAP7_75t_$flavor
+      }
+    }
+  }
+  return $found
+}
+
+# Greedy delay moves on the pairs of the buses (dict bus -> pairs from
+# bus_pairs), each the one that lowers the worst pair most over the
+# corners, while each lowers it by the step (ps), at most max_moves, with
+# no group's clock made earlier than by the tolerance (ps) and no load of
+# a moved cell over the slew limit (ps, the first corner). Returns the
+# moves made, as instance name and master name.
+proc clock_trim::delay_run {buses corners step max_moves slew_limit {tolerance 0.2}} {
+  set block [ord::get_db_block]
+  # Registers and their groups (the delay buffers ahead of them)
+  set names {}
+  dict for {bus pairs} $buses {
+    foreach pair $pairs {
+      lappend names {*}[lindex $pair 0] {*}[lindex $pair 1]
+    }
+  }
+  set names [lsort -unique $names]
+  set group_of [dict create]
+  set members [dict create]
+  foreach name $names {
+    set group [join [delay_buffers_ahead $name] +]
+    dict set group_of $name $group
+    dict lappend members $group $name
+  }
+  # Sampled registers: up to four of each group
+  set samples [dict create]
+  dict for {group pins} $members {
+    set step_n [expr {max(1, [llength $pins] / 4)}]
+    set chosen {}
+    for {set i 0} {$i < [llength $pins] && [llength $chosen] < 4} {incr i $step_n} {
+      lappend chosen [lindex $pins $i]
+    }
+    dict set samples $group $chosen
+  }
+  set cells {}
+  dict for {group pins} $members {
+    foreach name [split $group +] {
+      if {$name ne "" && $name ni $cells} {
+        lappend cells $name
+      }
+    }
+  }
+  puts "clock_trim: [dict size $buses] buses, [llength $names] registers in [dict size $members] groups, [llength $cells] delay buffers"
+  dict for {group pins} $members {
+    puts [format "clock_trim:   %4d registers behind {%s}" [llength $pins] [string map {+ { }} $group]]
+  }
+
+  set arrivals [arrivals $names $corners]
+  lassign [worst_pair $buses $arrivals $corners] current where
+  puts [format "clock_trim: worst pair %.1f ps before the trim (%s)" $current $where]
+  set masters [delay_masters]
+  set moves {}
+  for {set move 0} {$move < $max_moves} {incr move} {
+    # Sampled arrivals now, each group's mean
+    set base [dict create]
+    dict for {group pins} $samples {
+      foreach corner $corners {
+        set total 0.0
+        foreach pin $pins {
+          set total [expr {$total + [arrival [get_pins $pin] $corner]}]
+        }
+        dict set base $group $corner [expr {$total / [llength $pins]}]
+      }
+    }
+    set best_skew $current
+    set best {}
+    foreach cell $cells {
+      set inst [$block findInst $cell]
+      set original [[$inst getMaster] getName]
+      foreach master $masters {
+        if {$master eq $original} {
+          continue
+        }
+        replace_cell $cell $master
+        # The moved cell's loads within the slew limit
+        set slew_ok 1
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          if {[get_property $pin slew_max] > $slew_limit} {
+            set slew_ok 0
+          }
+        }
+        set shifts [dict create]
+        set earlier 0
+        dict for {group pins} $samples {
+          foreach corner $corners {
+            set total 0.0
+            foreach pin $pins {
+              set total [expr {$total + [arrival [get_pins $pin] $corner]}]
+            }
+            set shift [expr {$total / [llength $pins] - [dict get $base $group $corner]}]
+            dict set shifts $group $corner $shift
+            if {$shift < -$tolerance} {
+              set earlier 1
+            }
+          }
+        }
+        if {$slew_ok && !$earlier} {
+          set trial [lindex [worst_pair $buses $arrivals $corners $shifts $group_of] 0]
+          if {abs($trial) < abs($best_skew)} {
+            set best_skew $trial
+            set best [list $cell $master]
+          }
+        }
+      }
+      replace_cell $cell $original
+    }
+    if {$best eq {} || abs($current) - abs($best_skew) < $step} {
+      break
+    }
+    lassign $best cell master
+    set from [[[$block findInst $cell] getMaster] getName]
+    replace_cell $cell $master
+    set arrivals [arrivals $names $corners]
+    lassign [worst_pair $buses $arrivals $corners] actual where
+    puts [format "clock_trim: %s %s to %s, worst pair %.1f to %.1f ps (%.1f expected; %s)" \
+            $cell $from $master $current $actual $best_skew $where]
+    if {abs($actual) >= abs($current)} {
+      replace_cell $cell $from
+      set arrivals [arrivals $names $corners]
+      puts "clock_trim: move taken back, the pairs read worse than before it"
+      break
+    }
+    lappend moves $cell $master
+    set current $actual
+  }
+  foreach corner $corners {
+    lassign [worst_pair $buses $arrivals [list $corner]] skew where
+    puts [format "clock_trim: worst pair after %d moves, %s: %.1f ps (%s)" \
+            [expr {[llength $moves] / 2}] $corner $skew $where]
+  }
+  return $moves
+}
+
+# The partition's two buses: the feedthrough bus reaches the next
+# partition's receive inputs, the core bus its feedthrough inputs (the
+# constant route bit 10 is tied in the top, ft_in[524])
+proc clock_trim::partition_buses {} {
+  set ft {}
+  for {set i 0} {$i < 512} {incr i} {
+    lappend ft [list "ft_out\[$i\]" "rx_data\[$i\]"]
+  }
+  lappend ft [list {ft_out[512]} rx_valid] [list {ft_out[513]} rx_start]
+  set core {}
+  for {set i 0} {$i < 512} {incr i} {
+    lappend core [list "core_data\[$i\]" "ft_in\[$i\]"]
+  }
+  lappend core [list core_valid {ft_in[512]}] [list core_start {ft_in[513]}]
+  for {set i 0} {$i < 44} {incr i} {
+    if {$i == 10} {
+      continue
+    }
+    lappend core [list "core_route\[$i\]" "ft_in\[[expr {514 + $i}]\]"]
+  }
+  return [dict create ft [bus_pairs $ft] core [bus_pairs $core]]
+}

@@ -36,21 +36,32 @@ report_worst_slack -min
 report_worst_slack -max
 
 # ----------------------------------------------------------------------
-# Clock groups of the partition-to-partition buses
+# Clock trim on the partition-to-partition buses
 # ----------------------------------------------------------------------
 
-# The receive registers (the feedthrough bus's capture side), the
-# feedthrough registers (its launch side and the core bus's capture side)
-# and the core-side output registers (the core bus's launch side) take
-# their clock together within the step, by Vt swaps of their branches'
-# cells (clock_trim.tcl), ahead of the hold repair, which then sees the
-# trimmed clock. Every 16th register of each group is sampled.
+# Flat timing bars more than 30 ps of clock skew between the registers of
+# one partition's feedthrough and core buses and those of the next
+# partition that capture them. On sign-off's parasitics of R29's routed
+# partition the core bus's pairs read -38.6 ps (route-status registers
+# into the feedthrough registers) and the feedthrough bus's up to about
+# +25 ps (feedthrough registers into the receive registers), while the
+# tree stage, on placement parasitics, had the branches within 11 ps. The
+# trim (clock_trim.tcl, delay_run) gives the tree stage's delay buffers
+# ahead of the clock gates other buffers or delay cells, delay only, until
+# the worst pair at the slow and fast corners stops falling by the step;
+# hold repair then sees the trimmed clock. The delay cells are barred by
+# the platform and freed here.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+foreach cell [get_lib_cells {*/HB*xp67_ASAP7_75t_*}] {
+  unset_dont_use $cell
+}
 source [file join [file dirname [info script]] clock_trim.tcl]
-set trim_groups [dict create \
-  receive     [clock_trim::register_sample [get_ports {rx_data[*]}] input 16] \
-  feedthrough [clock_trim::register_sample [get_ports {ft_in[*]}] input 16] \
-  core        [clock_trim::register_sample [get_ports {core_data[*]}] output 16]]
-set trim_swaps [clock_trim::run $trim_groups {slow fast} $::env(ECO_TRIM_STEP) $::env(ECO_TRIM_MOVES)]
+set trim_swaps [clock_trim::delay_run [clock_trim::partition_buses] {slow fast} \
+                  $::env(ECO_TRIM_STEP) $::env(ECO_TRIM_MOVES) $::env(ECO_TRIM_SLEW)]
+set trimmed {}
+foreach {name master} $trim_swaps {
+  lappend trimmed $name
+}
 report_worst_slack -min
 report_worst_slack -max
 
@@ -115,17 +126,25 @@ if {[dict size $slew_loads] > 20} {
 # Delay cells
 # ----------------------------------------------------------------------
 
-# Delay cells barred by the platform
-set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-foreach cell $delay_cells {
-  unset_dont_use [get_lib_cells */$cell]
-}
-
 remove_fillers
 
-# Unchanged cells locked
+# Unchanged cells locked. The trimmed clock cells may move, since a delay
+# cell is wider than the buffer that it stands in for, and their nets are
+# routed anew.
 set locked {}
+set touched_nets {}
+foreach name $trimmed {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
 foreach inst [$block getInsts] {
+  if {[$inst getName] in $trimmed} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -136,7 +155,6 @@ log_cmd global_route -start_incremental
 
 # One delay cell beside each endpoint
 set delay_insts {}
-set touched_nets {}
 foreach endpoint $endpoints {
   lassign $endpoint pin slack
   set iterm [sta::sta_to_db_pin $pin]
