@@ -307,14 +307,20 @@ proc clock_trim::arrivals {names corners} {
 }
 
 # Worst pair over the buses and corners, with arrivals shifted by group:
-# returns {skew ps} {bus corner launch capture}
+# returns {skew ps} {bus corner launch capture} {score}. The score lists
+# the magnitude of each bus's least and greatest skew at each corner,
+# largest first, so that moves compare on the worst pair first and then
+# on the next bus end (see better).
 proc clock_trim::worst_pair {buses arrivals corners {shifts {}} {group_of {}}} {
   set worst 0.0
   set where {}
+  set ends {}
   dict for {bus pairs} $buses {
-    foreach pair $pairs {
-      lassign $pair launch capture
-      foreach corner $corners {
+    foreach corner $corners {
+      set least {}
+      set most {}
+      foreach pair $pairs {
+        lassign $pair launch capture
         foreach l $launch {
           set tl [dict get $arrivals $l $corner]
           if {[dict size $shifts]} {
@@ -326,6 +332,12 @@ proc clock_trim::worst_pair {buses arrivals corners {shifts {}} {group_of {}}} {
               set tc [expr {$tc + [dict get $shifts [dict get $group_of $c] $corner]}]
             }
             set skew [expr {$tc - $tl}]
+            if {$least eq {} || $skew < $least} {
+              set least $skew
+            }
+            if {$most eq {} || $skew > $most} {
+              set most $skew
+            }
             if {abs($skew) > abs($worst) || $where eq {}} {
               set worst $skew
               set where [list $bus $corner $l $c]
@@ -333,9 +345,27 @@ proc clock_trim::worst_pair {buses arrivals corners {shifts {}} {group_of {}}} {
           }
         }
       }
+      lappend ends [expr {max(0.0, -$least)}] [expr {max(0.0, $most)}]
     }
   }
-  return [list $worst $where]
+  return [list $worst $where [lsort -real -decreasing $ends]]
+}
+
+# A score is better than another when, taken from the largest, its first
+# differing end is lower by the step, none before it higher by more than
+# the tolerance (ps). A move that leaves the worst pair where it is but
+# lowers another bus end opens the way for a move that then lowers the
+# worst (the feedthrough branch later once the core-side branch is).
+proc clock_trim::better {score reference step {tolerance 0.05}} {
+  foreach a $score b $reference {
+    if {$a < $b - $step} {
+      return 1
+    }
+    if {$a > $b + $tolerance} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # The tree stage's delay buffers ahead of a register's clock pin, upstream
@@ -371,8 +401,8 @@ proc clock_trim::delay_masters {} {
 }
 
 # Greedy delay moves on the pairs of the buses (dict bus -> pairs from
-# bus_pairs), each the one that lowers the worst pair most over the
-# corners, while each lowers it by the step (ps), at most max_moves, with
+# bus_pairs), each the one with the best score over the corners (better),
+# while each betters the score by the step (ps), at most max_moves, with
 # no group's clock made earlier than by the tolerance (ps) and no load of
 # a moved cell over the slew limit (ps, the first corner). Returns the
 # moves made, as instance name and master name.
@@ -417,8 +447,9 @@ proc clock_trim::delay_run {buses corners step max_moves slew_limit {tolerance 0
   }
 
   set arrivals [arrivals $names $corners]
-  lassign [worst_pair $buses $arrivals $corners] current where
-  puts [format "clock_trim: worst pair %.1f ps before the trim (%s)" $current $where]
+  lassign [worst_pair $buses $arrivals $corners] current where score
+  puts [format "clock_trim: worst pair %.1f ps before the trim (%s); bus ends %s" $current $where \
+          [lmap end $score {format %.1f $end}]]
   set masters [delay_masters]
   set moves {}
   for {set move 0} {$move < $max_moves} {incr move} {
@@ -433,7 +464,7 @@ proc clock_trim::delay_run {buses corners step max_moves slew_limit {tolerance 0
         dict set base $group $corner [expr {$total / [llength $pins]}]
       }
     }
-    set best_skew $current
+    set best_score $score
     set best {}
     foreach cell $cells {
       set inst [$block findInst $cell]
@@ -470,33 +501,35 @@ proc clock_trim::delay_run {buses corners step max_moves slew_limit {tolerance 0
           }
         }
         if {$slew_ok && !$earlier} {
-          set trial [lindex [worst_pair $buses $arrivals $corners $shifts $group_of] 0]
-          if {abs($trial) < abs($best_skew)} {
-            set best_skew $trial
+          set trial [lindex [worst_pair $buses $arrivals $corners $shifts $group_of] 2]
+          if {[better $trial $score $step] && ($best eq {} || [better $trial $best_score 0.1 0.1])} {
+            set best_score $trial
             set best [list $cell $master]
           }
         }
       }
       replace_cell $cell $original
     }
-    if {$best eq {} || abs($current) - abs($best_skew) < $step} {
+    if {$best eq {}} {
       break
     }
     lassign $best cell master
     set from [[[$block findInst $cell] getMaster] getName]
     replace_cell $cell $master
     set arrivals [arrivals $names $corners]
-    lassign [worst_pair $buses $arrivals $corners] actual where
-    puts [format "clock_trim: %s %s to %s, worst pair %.1f to %.1f ps (%.1f expected; %s)" \
-            $cell $from $master $current $actual $best_skew $where]
-    if {abs($actual) >= abs($current)} {
+    lassign [worst_pair $buses $arrivals $corners] actual where actual_score
+    puts [format "clock_trim: %s %s to %s, worst pair %.1f to %.1f ps (%s); bus ends %s, %s expected" \
+            $cell $from $master $current $actual $where [lmap end $actual_score {format %.1f $end}] \
+            [lmap end $best_score {format %.1f $end}]]
+    if {![better $actual_score $score 0.0]} {
       replace_cell $cell $from
       set arrivals [arrivals $names $corners]
-      puts "clock_trim: move taken back, the pairs read worse than before it"
+      puts "clock_trim: move taken back, the pairs read no better than before it"
       break
     }
     lappend moves $cell $master
     set current $actual
+    set score $actual_score
   }
   foreach corner $corners {
     lassign [worst_pair $buses $arrivals [list $corner]] skew where

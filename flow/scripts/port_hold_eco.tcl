@@ -69,13 +69,16 @@ report_worst_slack -max
 # Hold endpoints
 # ----------------------------------------------------------------------
 
-# Endpoints below the margin. One with less setup slack than the reserve
-# is left, because a delay cell there would break setup.
+# Endpoints below the margin at either corner: the trim's delay cells
+# slow down more at the slow corner than at the fast one, so a register
+# behind them can miss hold first at the slow corner (-2.7 ps on R29's
+# partition after the trim, +5.8 before). One with less setup slack than
+# the reserve is left, because a delay cell there would break setup.
 set margin $::env(ECO_HOLD_MARGIN)
 set setup_reserve $::env(ECO_SETUP_RESERVE)
 # The paths are read before any other timing query, which frees them.
 set found {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+foreach path [find_timing_paths -path_delay min -slack_max $margin \
                 -group_path_count 1000 -endpoint_path_count 1] {
   lappend found [list [get_property $path endpoint] [get_property $path slack]]
 }
@@ -92,7 +95,7 @@ foreach entry $found {
   }
   lappend endpoints $entry
 }
-puts "port_hold_eco: [llength $endpoints] endpoints below $margin ps of hold slack at the fast corner"
+puts "port_hold_eco: [llength $endpoints] endpoints below $margin ps of hold slack at the slow or fast corner"
 foreach pin $left {
   puts [format "port_hold_eco: left %s, hold %.2f, setup %.2f under the reserve" [get_full_name $pin] \
           [get_property $pin slack_min] [get_property $pin slack_max]]
@@ -291,7 +294,7 @@ read_spef -corner fast $::env(OBJECTS_DIR)/6_0_hold_eco.spef
 # Slack after the change
 report_worst_slack -min
 report_worst_slack -max
-report_checks -path_delay min -corner fast -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 20 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 
 # Endpoint report
