@@ -755,14 +755,32 @@ are written from the final database with the extracted parasitics of a sign-off 
 it, one corner a session. The control inputs carry the 60 ps as a limit in the views,
 which the top's repair meets and its sign-off checks.
 
-Hold inside the partition is closed last, on its routed database, by a delay cell
-beside each endpoint under 6 ps of hold slack at the fast corner, timed with the
-parasitics of a sign-off run on that database. An endpoint with less than 30 ps of
+The partition's clock is trimmed last, on its routed database, for the buses that
+run from one partition to the next, timed with the parasitics of a sign-off run on that
+database. Flat timing bars more than 30 ps of clock skew between a register that drives
+``core_*`` or ``ft_out`` and the register of the next partition that captures it. That
+skew is the partition's own spread between the source registers and the receiving
+registers of the bus, and the tree stage sees it only on placement parasitics (R29: the
+branches within 11 ps there, -38.6 ps on the core bus's route-status registers at
+sign-off). The trim reads every register pair of the two buses, at the slow and fast corners:
+the registers behind an output pin and those behind the input pin that it reaches in
+the next instance (``ft_out`` to ``rx_*``, ``core_*`` to ``ft_in``), which in the
+partition alone are its own registers behind that input. It gives the tree stage's delay buffers ahead of the
+clock gates other buffers or delay cells (``BUFx2`` to ``BUFx5`` and ``HB1xp67`` to
+``HB4xp67`` in each Vt flavor), delay only and within 45 ps of slew at their loads. A
+move is taken when it lowers the sorted list of each bus's worst early and late pair at
+both corners, compared worst first, by at least 0.5 ps; at most six moves are made.
+
+Hold inside the partition is closed next, on the trimmed clock, by a delay cell beside
+each endpoint under 6 ps of hold slack at the slow or the fast corner (the trim's delay
+cells slow down more at the slow corner, so a register behind them can miss hold there
+first), timed with the same parasitics. An endpoint with less than 30 ps of
 setup slack is left, and a cell is not lengthened below 3 ps of setup slack. The same
 stage buffers every net whose loads come within 10% of the 320 ps slew limit at the slow
 corner, with a ``BUFx4_ASAP7_75t_R`` at the driver for those loads (R27: one register
 output with eight loads reached 320.1 ps). Every signal net is then routed anew from
-its global routing guides, and the clock nets keep their wires: routing only the
+its global routing guides, and the clock nets keep their wires, except the nets of
+the trimmed cells: routing only the
 changed nets beside the others as fixed shapes left end-of-line markers on M4 (R28),
 and keeping the others' wires unheld stopped the router on a pin without an access
 point (trials on R27's partition). Routed anew, R29's partition had 0 violations after

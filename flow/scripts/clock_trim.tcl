@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # clock_trim.tcl
-# Clock groups trimmed to each other on sign-off's parasitics by Vt swaps
+# Clock groups trimmed to each other on sign-off's parasitics, by Vt swaps
+# (run) or by other cells for the tree stage's delay buffers (delay_run)
 # ----------------------------------------------------------------------
 
 # Both levels build and balance their trees on placement parasitics, and
