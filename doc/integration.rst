@@ -28,6 +28,14 @@ block is signed off (``SIGNOFF PASS``, 28 checks, R26's partition run). Figures 
 by ``make views`` on R26's databases are marked "R26 views", and those from a run's own
 record name the run.
 
+Release 1.1 (run R31, a ``make signoff`` from a clean checkout of its commit) replaces
+the views: both levels end ``SIGNOFF PASS`` there, and ``make views`` ends ``VIEWS
+PASS`` on its databases. The block is still not signed off, because flat timing fails
+setup in mode func at the slow corner by 20.3 ps on the receive valids of the north
+partitions (the Kenton-HRE specification, section 11, and R31's record). The figures in
+these notes have not yet been taken again from R31's views; they remain R26's, as
+marked.
+
 ``make views`` writes the views of both levels, reads them back in OpenROAD and ends
 with ``VIEWS PASS`` or ``VIEWS FAIL``. On R26's databases it ends ``VIEWS PASS`` for
 both levels in both modes at all three corners. The views of the top are listed in the

@@ -712,26 +712,32 @@ in the following table, in mode func, setup at the slow corner and hold at the f
 corner. The partition alone is its sign-off netlist and extracted parasitics under its
 own constraints (``make port-interfaces``); flat timing is all nine netlists with
 their parasitics (``make flat-interfaces``), over the paths through the group's pins in
-all eight instances. Both come from run R24.
+all eight instances. Both come from run R31.
 
 ================  ======  ================  ===============  ===============
 Group             Budget  Pins              Partition alone  Flat timing
                                             setup / hold     setup / hold
 ================  ======  ================  ===============  ===============
-receive           450 ps  ``rx_*``          +107.3 / +11.9   +24.3 / -3.8
-feedthrough in    450 ps  ``ft_in``         +82.5 / +12.2    +17.7 / -23.0
-control in        450 ps  ``rst_n``,        +26.1 / +13.3    +34.0 / +42.5
+receive           450 ps  ``rx_*``          +110.2 / +14.4   -20.3 / +43.9
+feedthrough in    450 ps  ``ft_in``         +63.0 / +15.1    -9.5 / +33.8
+control in        450 ps  ``rst_n``,        +44.0 / +11.8    +38.1 / +36.4
                           ``pipe_clk_en``,
                           ``tbl_*`` inputs
-scan in           450 ps  ``scan_in``       +217.9 / +12.1   +58.3 / +26.9
-core out          600 ps  ``core_*``        +92.7 / +31.3    +77.8 / +5.6
-feedthrough out   600 ps  ``ft_out``        +75.2 / +51.6    +53.3 / +22.0
-control out       600 ps  ``tbl_ack``,      +97.3 / +63.8    +570.2 / +36.8
+scan in           450 ps  ``scan_in``       +248.3 / +18.5   +19.8 / +44.8
+core out          600 ps  ``core_*``        +84.4 / +42.2    +111.6 / +33.8
+feedthrough out   600 ps  ``ft_out``        +73.6 / +50.7    +91.6 / +44.9
+control out       600 ps  ``tbl_ack``,      +82.8 / +62.8    +553.7 / +52.2
                           ``tbl_err``,
                           ``tbl_rdata``,
                           ``evt_status``
-scan out          600 ps  ``scan_out``      +170.9 / +60.6   +211.0 / +120.3
+scan out          600 ps  ``scan_out``      +147.8 / +47.4   +184.6 / +91.1
 ================  ======  ================  ===============  ===============
+
+The two misses in flat timing are the receive valids of the north partitions
+(``rx_valid`` of the partition and ``ft_in[512]``, from the die pins ``rx0_valid`` to
+``rx7_valid``) into registers on the partition's free branch. The top's input budget
+counts from the mean clock arrival, which the partition's clock trim (below) made later
+on its gated branches but not on the free branch.
 
 The minimum input budget of 0 ps does not hold at the top: a receive valid from a die
 pin reaches the feedthrough's valid register of a north partition, on the partition's

@@ -64,6 +64,9 @@ R29    kenton_hre, after its ECO     sign-off      +18.7      0            +18.2
 R29    both levels, flat             flat timing   +7.3       0            +6.7       --        --     --
 R30    both levels, clock trim       trial (13)    +13.6      0            +15.9      --        --     --
 R30    both levels, flat             flat timing   -0.7       -0.7         +6.5       --        --     --
+R31    hre_port, bus clock trim      sign-off (14) +30.4      0            +4.9       --        0      17,748 die
+R31    kenton_hre, after its ECO     sign-off (14) +17.0      0            +11.7      --        0      168,142 die
+R31    both levels, flat             flat timing   -20.3      -121.7       +4.9       --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -96,3 +99,7 @@ R30    both levels, flat             flat timing   -0.7       -0.7         +6.5 
 (13) Clock trim by Vt swaps on copies of R29's routed partition and top; the top's
      figures are from its sign-off groups parasitics, slack, clocks and electrical.
      Flat mode func only; skew fails at the slow corner (core -32.9 ps).
+(14) ``make signoff`` from a clean clone of ``1c3c487`` on a new machine, neither moved
+     on nor continued by hand (release 1.1). Both levels ``SIGNOFF PASS`` (28 and 29
+     checks). Flat: partition-to-partition skew passes everywhere (worst +28.4 ps
+     slow); setup fails in mode func at the slow corner on the north receive valids.

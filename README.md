@@ -9,74 +9,76 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions after its ECO, run R29](runs/images/kenton_hre_6_final_r29.png)
+![Routed top level with all eight partitions after its ECO, run R31](runs/images/kenton_hre_6_final_r31.png)
 
-Both levels pass the machine's sign-off command: in run R29, a `make signoff` from a
-clean checkout on a new machine, the partition `hre_port` ends `SIGNOFF PASS` with 28
-checks and the top `kenton_hre` after its ECO `SIGNOFF PASS` with 29 (`levels` among
-them). Flat timing of all nine netlists passes setup and hold in both modes at every
-corner. The project's partition-to-partition skew check in flat timing fails in mode
-func at the slow and typical corners (core bus down to -39.5 ps, feedthrough bus up to
-+32.2 ps, against a bar of 30 ps), so closure is not complete and the design is **not
-signed off** as a whole. Every other project check on R29's databases passes, and the
-hand-off views of both levels are built and read back (`VIEWS PASS`).
+Both levels pass the machine's sign-off command: in run R31, a `make signoff` from a
+clean clone of `1c3c487` on a new machine, neither moved on nor continued by hand, the
+partition `hre_port` ends `SIGNOFF PASS` with 28 checks and the top `kenton_hre` after
+its ECO `SIGNOFF PASS` with 29 (`levels` among them). In flat timing of all nine
+netlists, partition-to-partition skew now passes in both modes at every corner (worst
++28.4 ps at the slow corner against the bar of 30 ps), and hold passes everywhere, but
+setup fails in mode func at the slow corner by **-20.3 ps** (TNS -121.7 ps) on the
+receive valids of the north partitions. Closure is therefore not complete and the
+design is **not signed off** as a whole. Every other project check on R31's databases passes,
+and the hand-off views of both levels are built and read back (`VIEWS PASS`).
 
-R29 is not a strictly clean run: the clone began at `ed87daa`, was moved on before the
-partition's ECO to `b775481` (the ECO routes every signal net anew; no earlier stage
-reads that script) and, during the partition's sign-off run, to `00e0389`, which
-empties `signoff/pending`. That run had read the old pending row at its start and
-failed on it alone (nothing failed under the row), so it was run again by hand with the
-empty list on the same database. Release 1.0 therefore stays commit `3773a92` (R26, not
-signed off), and no new release is made from R29.
+Release 1.1 is commit `1c3c487` with run R31 (record R31): the hand-off views
+(`make views`, in the run) and the figures below come from it, while the integration
+notes still give release 1.0's view figures (R26). It supersedes
+release 1.0 (commit `3773a92`, run R26); neither release is signed off. Later commits
+change only documents, run records and one comment in `flow/scripts/clock_trim.tcl`.
 
-After R29, trial R30 tried a clock trim on sign-off's parasitics by Vt swaps on copies
-of R29's databases (record R30): the top's eight partition clock pins came from 9.5 to
-5.5 ps of spread with two swaps and no wire changed, and stays in the top's ECO
-(commits `af02a60` to `ee00517`, which no full run has used yet); the partition's trim
-fixed the feedthrough bus but not the core bus's route-field pairs and cost 0.7 ps of
-flat setup, and is switched off.
+R31 holds the third attempt at the partition-to-partition skew: the partition's ECO
+trims its clock on the buses' register pairs by giving the tree stage's delay buffers
+ahead of its clock gates other buffers or delay cells (specification, section 11). Four
+moves took the partition's worst bus pair from -38.6 ps to +18.5 ps at the slow corner
+(-13.8 ps fast). The top's ECO trimmed its eight partition clock pins by three Vt swaps
+from 18.5 to 9.9 ps of spread. The earlier attempts were the pin trim at the tree stage
+(R26 to R29: core bus down to -39.5 ps) and the clock trim by Vt swaps (trial R30:
+core bus -32.9 ps). The trim only delays, so the gated branches, and with them the mean
+clock arrival from which the top's input budgets count, came later while the
+partition's free branch did not; the receive valids, which reach that branch, lost
+their setup margin in flat timing (R29: +7.3 ps).
 
 ## Targets and results
 
-The figures below come from the runs named in the last column. R29 is the
-`make signoff` described above (clean clone of `ed87daa`, moved on to `b775481` and
-`00e0389`; the partition's sign-off run again by hand), run to its end;
-its top figures are from the routed top after its ECO. Slow corner for setup, fast
-corner for hold, 5% derates and the specification's uncertainty. Figures that rest on
-the SRAMs' typical-only views are estimates.
+The figures below come from run R31, the `make signoff` described above, run to its
+end at commit `1c3c487`; the top's figures are from the routed top after its ECO. Slow
+corner for setup, fast corner for hold, 5% derates and the specification's
+uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +30.8 ps worst slack, modes func and shift | R29 (partition run) |
-| Hold, partition | >= 0 | +5.8 ps fast, +13.9 ps typical, +20.9 ps slow | R29 (partition run) |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R29 (run again by hand, above) |
-| Static IR drop, partition | 1.0% | 0.37% (2.6 mV), fed over its M6 pins | R29 (partition run) |
-| Core clock, top, setup | 1.0 GHz | +18.7 ps (mode func; shift +87.2 ps) | R29 (top after its ECO) |
-| Hold, top | >= 0 | +25.0, +28.9 and +18.2 ps at the slow, typical and fast corners | R29 (top after its ECO) |
-| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R29 |
-| Port skew and clock slew, top | 50 ps, 60 ps | port skew 31.9 ps, clock slew 50.4 ps | R29 |
-| Full sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, recorded | R29 |
-| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | 1.48%, with 174.5 mW in the block | R29 |
-| DRC, top | 0 markers | 0 markers | R29 |
-| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R29 |
-| Flat timing across both levels | met | setup and hold pass in both modes at every corner (mode func: setup +7.3 ps slow, hold +6.7 ps fast); **partition-to-partition skew fails in mode func: core bus -35.3 to -39.5 ps and feedthrough bus +27.9 to +32.2 ps slow, core bus -30.8 and -33.1 ps typical** (bar 30 ps); fast (worst -27.5 ps) and mode shift pass | R29, flat timing of all six runs |
-| Line rate, sustained workload | 100% | 100% | bench run `workload`, R29 |
-| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R29 |
-| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R29 |
-| Partition utilization | 47% | 47.01% at the floorplan (51.49% routed) | `make utilization`, R29 |
-| SLVT share | at most 32% | 16.2% in the partition, 5.4% in the top's own cells, 15.0% over the whole design | `make slvt`, R29 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R29 |
-| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R29 |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R29 (partition run) |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R29 (top run) |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R29 |
-| Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R29 and CI |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R29 |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.09% (15.8 of 310.9 mW), routed partitions and top with extracted wires | `make power`, R29 |
+| Core clock, partition, setup | 1.0 GHz | +30.4 ps worst slack, modes func and shift | R31 (partition run) |
+| Hold, partition | >= 0 | +4.9 ps fast, +13.1 ps typical, +7.1 ps slow | R31 (partition run) |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R31 |
+| Static IR drop, partition | 1.0% | 0.37% (2.6 mV), fed over its M6 pins | R31 (partition run) |
+| Core clock, top, setup | 1.0 GHz | +17.0 ps (mode func; shift +86.2 ps) | R31 (top after its ECO) |
+| Hold, top | >= 0 | +11.9, +23.9 and +11.7 ps at the slow, typical and fast corners | R31 (top after its ECO) |
+| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R31 |
+| Port skew and clock slew, top | 50 ps, 60 ps | port skew 25.5 ps, clock slew 43.9 ps | R31 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, recorded | R31 |
+| Static IR drop, top, bump model | 2.0% (3% with the partition's share) | VDD 1.32%, VSS 1.48%, with 174.4 mW in the block | R31 |
+| DRC, top | 0 markers | 0 markers | R31 |
+| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R31 |
+| Flat timing across both levels | met | **setup fails in mode func at the slow corner: -20.3 ps** (TNS -121.7 ps, receive valids of the north partitions into their receive start registers); setup passes at the typical and fast corners and in mode shift; hold passes everywhere (mode func: +11.9 ps slow, +4.9 ps fast); partition-to-partition skew passes in both modes at every corner (mode func: worst +28.4 ps slow, -20.0 ps typical, -22.4 ps fast) | R31, flat timing of all six runs |
+| Line rate, sustained workload | 100% | 100% | bench run `workload`, R31 |
+| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R31 |
+| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R31 |
+| Partition utilization | 47% | 47.01% at the floorplan (51.52% routed) | `make utilization`, R31 |
+| SLVT share | at most 32% | 16.2% in the partition, 5.3% in the top's own cells, 14.9% over the whole design | `make slvt`, R31 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R31 |
+| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R31 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R31 (partition run) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7% and 95% (survivors 29, 98) | R31 (top run) |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.8%, top 99.8% and 98.7% | R31 |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R31 and CI |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R31 |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.07% (15.8 of 311.0 mW), routed partitions and top with extracted wires | `make power`, R31 |
 
 The partition's interface budgets with their measured slack, alone and in flat
 timing, are in section 11 of the specification, and the bus plan's measured delays in
-its section 12, both from R24.
+its section 12; the partition's interface slacks are from R31, the rest from R24.
 
 ## Status
 
@@ -93,9 +95,10 @@ Closed:
   specification; the AXI, table and reset tests pass unchanged with the row stages.
 - Full-size RTL of both levels at HEADER_LANES = 2.
 - Partition routed, filled, written to GDS, hold and slew ECO and views; its whole
-  sign-off run ends `SIGNOFF PASS` (R14, R18, R21, R24, R26 and R29). Its ECO routes
-  every signal net anew from the stored guides, with 0 violations and no routing
-  marker at sign-off (R29; R28's 3 end-of-line markers are gone).
+  sign-off run ends `SIGNOFF PASS` (R14, R18, R21, R24, R26, R29 and R31). Its ECO
+  trims the clock on the buses' register pairs, repairs hold at the slow and fast
+  corners and routes every signal net anew from the stored guides, with 0 violations
+  and no routing marker at sign-off (R29, R31).
 - Partition timing views on the extracted parasitics of the final database, one
   corner a session, characterised at 60 ps of input transition with that limit on the
   control inputs (R24).
@@ -104,38 +107,46 @@ Closed:
   the partitions' tree split in the east column, with no clock wire in a column
   channel; the constant route bit tied in the top; the partition's gated branches
   delayed ahead of their clock gates, so that the top meets hold (R27 onwards).
-- Top: whole sign-off run `SIGNOFF PASS` after its ECO (R29), with setup, hold at every
-  corner, slew, capacitance, port skew, clock slew, IR drop, DRC and LVS.
-- Flat timing: setup and hold met in both modes at every corner (R27, R28, R29).
-- `make signoff` from a clean checkout runs to its end (R26, release 1.0 at `3773a92`;
-  R29).
+- Top: whole sign-off run `SIGNOFF PASS` after its ECO (R29, R31), with setup, hold at
+  every corner, slew, capacitance, port skew, clock slew, IR drop, DRC and LVS; its ECO
+  trims the eight partition clock pins by Vt swaps (R31: 18.5 to 9.9 ps).
+- Flat timing: partition-to-partition skew within its bar in both modes at every
+  corner (R31); hold met everywhere (R27 to R31).
+- `make signoff` from a clean checkout at one commit runs to its end, neither moved on
+  nor continued by hand (R26, release 1.0 at `3773a92`; R31, release 1.1 at
+  `1c3c487`).
 - Hand-off views of both levels (`make views`, in `make signoff`), read back in
-  OpenROAD at every mode and corner (`VIEWS PASS` on R29's databases).
+  OpenROAD at every mode and corner (`VIEWS PASS` on R31's databases).
 - Project checks for SLVT share, utilization, channels, top wires in the column
   channels, latency, flat timing with partition-to-partition skew at three corners,
   interface slack by group and bus, and the power ratio, each shown failing on a bad
   input.
 
 Open:
-- Partition-to-partition skew in flat timing (bar 30 ps), mode func, R29: core bus
-  -35.3 to -39.5 ps at the slow corner and -30.8 to -33.1 ps at the typical one, between
-  a partition's route-status registers (`u_crc.out_route_status`, on the free branch of
-  its tree) and the next partition's route-field registers; feedthrough bus +27.9 to
-  +32.2 ps at the slow corner, between the feedthrough registers and the next
-  partition's receive registers, whose clock arrives about 21 ps later on sign-off's
-  parasitics (within 11 ps at the tree stage). The top's partition clock pins spread
-  9.5 ps. Attempts: the pin trim at the tree stage on placement parasitics (R26 to
-  R29) and the clock trim by Vt swaps on sign-off's parasitics (trial R30: feedthrough
-  bus fixed, core bus still -32.9 ps, flat setup -0.7 ps; the partition's trim is off,
-  the top's pin trim stays). Next: delay on the early branches of the partition,
-  ahead of their gates, read on the buses' register pairs.
+- Flat setup in mode func at the slow corner, R31: -20.3 ps (TNS -121.7 ps) from the
+  die pins `rx0_valid` to `rx7_valid` into the receive start, flit edge and
+  feedthrough valid registers of all four north partitions (worst per partition -4.5,
+  -4.6, -18.6 and -20.3 ps, `make flat-interfaces`), which sit on the partition's free
+  branch. The top's input budget of 400 ps counts from the mean clock arrival, and
+  the partition's clock trim made its gated branches later but not the free branch
+  (R29, before the trim: +7.3 ps on the same paths). Setup passes at the typical and
+  fast corners and in mode shift. Next: weigh the die inputs to the free branch in the
+  trim's score, or delay the free branch with the receive group.
+- Partition-to-partition skew (bar 30 ps): passes in R31 at every corner (worst +28.4
+  ps slow), at the third attempt (record R31); the earlier attempts were the pin trim
+  at the tree stage (R26 to R29, core bus down to -39.5 ps) and the clock trim by Vt
+  swaps (trial R30, -32.9 ps). Its margin at the slow corner is 1.6 ps, and the fix
+  cost the flat setup miss above, so the class is closed only together with that miss.
+- The partition's hold margin at the fast corner fell from +5.8 ps (R29) to +4.9 ps in
+  R31, under the +5.5 ps that the closure plan keeps: the D pin of
+  `u_crc.crc_state[2]` was not under the ECO's 6 ps margin before its full reroute and
+  reads +4.9 ps after it, and the ECO does not time its endpoints again after routing.
 - The top's ECO: its setup Vt swaps can break hold (R29: -5.28 ps at the fast corner
   on a scan input), which sends the stage to its hold repair and a full reroute
-  (54 minutes); it then closes.
-- No strictly clean `make signoff` at one commit yet with the ECO's new routing (R29
-  was moved on twice and its partition sign-off run again), so no new release.
-- The integration notes and the hand-off views that they describe are release 1.0's
-  (R26); they are not yet brought to R29.
+  (54 minutes); it then closes. In R31 one swap kept hold and no wire changed.
+- The integration notes give release 1.0's view figures (R26); they are not yet
+  brought to R31's views. The bus plan's measured delays and the flat column of the
+  interface budgets in the specification are from R24.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
@@ -161,7 +172,7 @@ KLayout and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS with the top's ECO, their full sign-off runs, flat timing, the target checks, the channel-wire count, the top's scan shift and the power ratio on the final databases, and the hand-off views |
 | `make layout` | Both levels to GDS, the partition's hand-off views and the top's ECO |
 | `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
-| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the hold and slew ECO on the routed partition, timed on sign-off's parasitics, which routes every signal net anew and which the views and the top read |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the ECO on the routed partition, timed on sign-off's parasitics: the clock trim on the partition-to-partition buses' register pairs, hold at the slow and fast corners and slew, then every signal net routed anew; the views and the top read it |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | The top to a stage; `top-eco` times the routed top on sign-off's parasitics at three corners and writes the variant `eco`, which sign-off reads by default: the partition clock pins are trimmed to each other by Vt swaps of the partitions' tree, setup misses are mended by Vt swaps without touching a wire, hold misses by delay cells with every signal net routed again (`top-eco-only` starts from the routed top on hand; `-D variant=base` reads the top before it) |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
