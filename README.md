@@ -20,7 +20,9 @@ netlists, partition-to-partition skew now passes in both modes at every corner (
 setup fails in mode func at the slow corner by **-20.3 ps** (TNS -121.7 ps) on the
 receive valids of the north partitions. Closure is therefore not complete and the
 design is **not signed off** as a whole. Every other project check on R31's databases passes,
-and the hand-off views of both levels are built and read back (`VIEWS PASS`).
+and the hand-off views of both levels are built and read back (`VIEWS PASS`). The
+partition's hold margin at the fast corner, +4.9 ps, is under the +5.5 ps that closure
+keeps (Status).
 
 Release 1.1 is commit `1c3c487` with run R31 (record R31): the hand-off views
 (`make views`, in the run) and the figures below come from it, while the integration
