@@ -32,9 +32,10 @@ Release 1.1 (run R31, a ``make signoff`` from a clean checkout of its commit) re
 the views: both levels end ``SIGNOFF PASS`` there, and ``make views`` ends ``VIEWS
 PASS`` on its databases. The block is still not signed off, because flat timing fails
 setup in mode func at the slow corner by 20.3 ps on the receive valids of the north
-partitions (the Kenton-HRE specification, section 11, and R31's record). The figures in
-these notes have not yet been taken again from R31's views; they remain R26's, as
-marked.
+partitions (the Kenton-HRE specification, section 11, and R31's record). The clock insertion
+delays of section 4 and the IR drop and power figures of section 7 are taken from
+R31; the other figures in these notes have not yet been taken again and remain R26's,
+as marked.
 
 ``make views`` writes the views of both levels, reads them back in OpenROAD and ends
 with ``VIEWS PASS`` or ``VIEWS FAIL``. On R26's databases it ends ``VIEWS PASS`` for
@@ -188,25 +189,26 @@ signal of the block runs between two instances, and the block sets no relation b
 the clocks of different instances.
 
 The insertion delay at each corner is given in the following table, measured by
-``make views`` on R26's databases (R26 views). The Liberty range is the minimum and
-maximum clock tree path of the pin in the top's view, for a rising edge, from the pin to
-every register, those inside the partitions included, without derates. The mean
-arrival is the reference of the port budgets (section 3), taken with the SDC's
-``BUFx4_ASAP7_75t_R`` at the clock pin and its 5% derates. It equals the figure of
-R26's sign-off run of the top.
+``make views`` on R31's databases (R31 views, release 1.1). The Liberty range is the
+minimum and maximum clock tree path of the pin in the top's view, for a rising edge,
+from the pin to every register, those inside the partitions included, without
+derates. The mean arrival is the reference of the port budgets (section 3), taken with
+the SDC's ``BUFx4_ASAP7_75t_R`` at the clock pin and its 5% derates. It equals the
+figure of R31's sign-off run of the top.
 
 =======  ===================  ===================  ============  ============
 Corner   ``clk``, Liberty     ``axi_clk``,         ``clk`` mean  ``aclk``
                               Liberty                            mean
 =======  ===================  ===================  ============  ============
-slow     707.0 to 816.4 ps    763.9 to 785.8 ps    803.2 ps      811.1 ps
-typical  541.5 to 627.0 ps    565.5 to 582.4 ps    596.7 ps      595.8 ps
-fast     439.7 to 516.2 ps    447.0 to 461.3 ps    475.4 ps      468.4 ps
+slow     690.5 to 811.5 ps    736.1 to 763.7 ps    794.0 ps      783.8 ps
+typical  531.5 to 615.8 ps    545.4 to 567.8 ps    589.4 ps      576.3 ps
+fast     432.8 to 508.7 ps    431.8 to 451.4 ps    469.3 ps      453.8 ps
 =======  ===================  ===================  ============  ============
 
 The latest ``clk`` sinks are registers inside the partitions. The partition's own view
-gives its ``clk`` pin a clock tree path of 248.8 to 326.5 ps at the slow corner, 185.2
-to 243.7 ps at the typical corner and 146.8 to 195.1 ps at the fast corner (R26 views).
+gives its ``clk`` pin a clock tree path of 224.0 to 326.2 ps at the slow corner, 168.7
+to 240.3 ps at the typical corner and 138.2 to 191.9 ps at the fast corner (R31 views).
+Release 1.0's views (R26) gave the top's ``clk`` 707.0 to 816.4 ps at the slow corner.
 
 5 Resets
 ========
@@ -289,13 +291,13 @@ The specification's limit is 3% static IR drop per rail. Because the drops of th
 levels add, the whole 3% is shared between them, 1.0% for the partition, fed at its M6
 pins, and 2.0% for the top, fed at the bump points of section 7.2. A share for the
 chip's own drop above the M9 straps, in its bumps and package, is not given. The
-measured drops are given in the following table. Added, they come to at most 1.84%.
+measured drops are given in the following table. Added, they come to at most 1.85%.
 
 =========  =====  ====================  =========================
 Level      Limit  Measured              Run
 =========  =====  ====================  =========================
-partition  1.0%   0.36% (2.5 mV)        R26, partition run
-top        2.0%   VDD 1.31%, VSS 1.48%  R26, top after its ECO
+partition  1.0%   0.37% (2.6 mV)        R31, partition run
+top        2.0%   VDD 1.32%, VSS 1.48%  R31, top after its ECO
 =========  =====  ====================  =========================
 
 7.4 Power
@@ -309,10 +311,10 @@ following table.
 ================================================  ========  ============================
 Figure                                            Value     Source
 ================================================  ========  ============================
-sign-off power of one partition, SRAMs included   20.7 mW   R26, partition run
-sign-off power of the block, partitions included  174.3 mW  R26, top after its ECO
-standard cells, full load, typical corner         311.9 mW  ``make power`` in R26
-standard cells, all ports idle, typical corner    15.6 mW   ``make power`` in R26
+sign-off power of one partition, SRAMs included   20.7 mW   R31, partition run
+sign-off power of the block, partitions included  174.4 mW  R31, top after its ECO
+standard cells, full load, typical corner         311.0 mW  ``make power`` in R31
+standard cells, all ports idle, typical corner    15.8 mW   ``make power`` in R31
 ================================================  ========  ============================
 
 The sign-off figures are the energy of the testbench's workload over its 8.3 us, as the
