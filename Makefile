@@ -82,7 +82,10 @@ PORT_ECO_VARIANT     = $(PORT_VARIANT)_eco
 PORT_ECO_RESULTS     = $(PORT_WORK)/results/asap7/hre_port/$(PORT_ECO_VARIANT)
 PORT_ECO_SIGNOFF     = $(CURDIR)/build/signoff/hre_port_route
 PORT_ECO_PARASITICS  = $(PORT_ECO_SIGNOFF)/parasitics
-PORT_ECO_HOLD_MARGIN = 6
+# The margin was 6 ps up to R31, whose sign-off read +4.9 ps after the
+# ECO's full reroute, under the +5.5 ps that the partition keeps: 8 ps
+# leaves the reroute 2.5 ps.
+PORT_ECO_HOLD_MARGIN = 8
 PORT_ECO_SETUP_RESERVE = 30
 
 # Slew: the ASAP7 libraries' default limit, which sign-off holds every pin
@@ -98,6 +101,16 @@ PORT_ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_R
 # was taken out after trial R30: it made the receive branch 17 ps earlier
 # (flat setup -0.7 ps on rx_valid into receive_start) and left the core
 # bus's route-field pairs at -32.9 ps, since it read no register pair.
+# Setup on the data inputs (input_recover.tcl): the reserve wanted at the
+# slow corner (ps), the hold kept above the margin at both corners (ps),
+# and the most swaps. Flat timing read rx_valid into receive_start 120.6
+# ps below the partition alone in R31 (+100.3 alone, -20.3 flat) and the
+# receive group's hold 12 ps below; the reserve is that loss and the
+# setup reserve of the hold repair, the hold reserve that loss and 8 ps.
+PORT_ECO_INPUT_RESERVE      = 150
+PORT_ECO_INPUT_HOLD_RESERVE = 20
+PORT_ECO_INPUT_MOVES        = 20
+
 PORT_ECO_TRIM_STEP   = 0.5
 PORT_ECO_TRIM_MOVES  = 6
 PORT_ECO_TRIM_SLEW   = 45
@@ -120,7 +133,9 @@ port-eco: port-final
 	    ECO_SLEW_LIMIT=$(PORT_ECO_SLEW_LIMIT) ECO_SLEW_MARGIN=$(PORT_ECO_SLEW_MARGIN) \
 	    ECO_SLEW_BUFFER=$(PORT_ECO_SLEW_BUFFER) \
 	    ECO_TRIM_STEP=$(PORT_ECO_TRIM_STEP) ECO_TRIM_MOVES=$(PORT_ECO_TRIM_MOVES) \
-	    ECO_TRIM_SLEW=$(PORT_ECO_TRIM_SLEW)
+	    ECO_TRIM_SLEW=$(PORT_ECO_TRIM_SLEW) \
+	    ECO_INPUT_RESERVE=$(PORT_ECO_INPUT_RESERVE) ECO_INPUT_HOLD_RESERVE=$(PORT_ECO_INPUT_HOLD_RESERVE) \
+	    ECO_INPUT_MOVES=$(PORT_ECO_INPUT_MOVES)
 	$(PORT_ECO_FLOW) do-6_report do-gds
 
 # Hand-off views: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC.

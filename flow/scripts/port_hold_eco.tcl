@@ -66,6 +66,28 @@ report_worst_slack -min
 report_worst_slack -max
 
 # ----------------------------------------------------------------------
+# Setup on the data inputs
+# ----------------------------------------------------------------------
+
+# Flat timing reads the inputs' setup about 120 ps below the partition
+# alone and their hold about 12 ps below (R31), and the inputs that enable
+# a clock gate carry delay cells far beyond their hold need. Delay cells
+# on data-input paths under the reserve at the slow corner become faster
+# ones while every path through them keeps the hold margin plus the
+# input's hold reserve at both corners (input_recover.tcl). The swapped
+# cells may move, as the trimmed ones do.
+set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+source [file join [file dirname [info script]] input_recover.tcl]
+set input_swaps [input_recover::run [get_ports {rx_* ft_in*}] $::env(ECO_INPUT_RESERVE) \
+                   [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_INPUT_HOLD_RESERVE)}] \
+                   $slew_limit $::env(ECO_INPUT_MOVES)]
+foreach {name from master} $input_swaps {
+  lappend trimmed $name
+}
+report_worst_slack -min
+report_worst_slack -max
+
+# ----------------------------------------------------------------------
 # Hold endpoints
 # ----------------------------------------------------------------------
 
@@ -111,7 +133,6 @@ if {[llength $endpoints] == 0 || [llength $endpoints] > 300} {
 # Load pins within the margin of the slew limit at the slow corner, by
 # net. R27's partition passed every check but slew, on one register
 # output with eight loads that reached 320.1 ps at place4583/A.
-set slew_limit [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set slew_loads [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input"} continue
@@ -317,5 +338,10 @@ puts $report ""
 puts $report [format "%-50s %s" "clock cell" "trimmed to"]
 foreach {name master} $trim_swaps {
   puts $report [format "%-50s %s" $name $master]
+}
+puts $report ""
+puts $report [format "%-50s %-22s %s" "input delay cell" "was" "now"]
+foreach {name from master} $input_swaps {
+  puts $report [format "%-50s %-22s %s" $name $from $master]
 }
 close $report
