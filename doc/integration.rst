@@ -13,32 +13,28 @@ clocking and floorplan in the Kenton-HRE specification. These notes give what th
 needs to place, connect, clock, test and power the block, and take over from section 13
 of the interface specification.
 
-The block is not signed off. Its views were written in run R26, a ``make signoff`` from
-a clean checkout of release 1.0, from the partition's final database and the routed top
-after its hold ECO. The top's sign-off run on that database ends ``SIGNOFF FAIL`` on
-slack alone. Hold misses by up to 9.0 ps at the fast corner on three endpoints, where
-the receive valids of the odd ports (``rx7_valid``, ``rx5_valid`` and ``rx1_valid``)
-enter ``ft_in[512]`` of the north partitions ``u_port6``, ``u_port4`` and ``u_port0``.
-Hold passes at the typical and slow corners, and setup passes with +3.9 ps at the slow
-corner. The other 28 checks pass, among them port skew (34.7 ps), clock slew (53.0 ps),
-static IR drop (1.48%) and DRC (0 markers). Flat timing of all nine netlists fails hold
-at the fast corner by 12.0 ps on the same receive valids, and partition-to-partition
-skew in mode func (30.4 to 51.0 ps against 30 ps). The partition ``hre_port`` inside the
-block is signed off (``SIGNOFF PASS``, 28 checks, R26's partition run). Figures measured
-by ``make views`` on R26's databases are marked "R26 views", and those from a run's own
-record name the run.
+The block is not signed off, because flat timing of all nine netlists fails setup in
+mode func at the slow corner by 20.3 ps (TNS -121.7 ps) on the receive valids of the
+north partitions, while both levels end ``SIGNOFF PASS``. The worst paths run from
+``rx6_valid`` into ``u_port6`` and from ``rx4_valid`` into ``u_port4`` (Kenton-HRE
+specification, section 11). Flat timing passes in mode func at the typical and fast
+corners and in mode shift at all three, and flat hold and partition-to-partition skew
+(worst 28.4 ps against 30 ps) pass in every mode at every corner.
 
-Release 1.1 (run R31, a ``make signoff`` from a clean checkout of its commit) replaces
-the views: both levels end ``SIGNOFF PASS`` there, and ``make views`` ends ``VIEWS
-PASS`` on its databases. The block is still not signed off, because flat timing fails
-setup in mode func at the slow corner by 20.3 ps on the receive valids of the north
-partitions (the Kenton-HRE specification, section 11, and R31's record). The clock insertion
-delays of section 4 and the IR drop and power figures of section 7 are taken from
-R31; the other figures in these notes have not yet been taken again and remain R26's,
-as marked.
+The current views are those of release 1.1, written in run R31, a ``make signoff`` from
+a clean checkout of that release, from the partition's final database and the routed
+top after its ECO. In that run the sign-off of the partition ``hre_port`` passes 28
+checks and that of the top 29. The top meets setup with +17.0 ps at the slow corner and
+hold with +11.7 ps at the fast corner, with port skew 25.5 ps, clock slew 43.9 ps,
+static IR drop 1.48% and 0 DRC markers. Release 1.0 (run R26)
+failed the top's sign-off on hold, and these views replace its views.
+
+Figures measured by ``make views`` on R31's databases are marked "R31 views", and those
+from a run's sign-off, flow or record name the run. The few figures that rest on an
+earlier run name that run.
 
 ``make views`` writes the views of both levels, reads them back in OpenROAD and ends
-with ``VIEWS PASS`` or ``VIEWS FAIL``. On R26's databases it ends ``VIEWS PASS`` for
+with ``VIEWS PASS`` or ``VIEWS FAIL``. On R31's databases it ends ``VIEWS PASS`` for
 both levels in both modes at all three corners. The views of the top are listed in the
 following table. The partition's views have the same names under
 ``build/views/hre_port``.
@@ -241,7 +237,9 @@ are never reset.
 ======
 
 The block is full scan with 35 chains. The chains are given in the following table,
-with the lengths traced on R26's final databases by the project's scan trace.
+with the lengths traced on R31's final databases by the project's scan trace. R31's scan
+shift simulation of the routed top, with the routed partition in every instance, passed
+every chain without an error.
 
 ==============  ==========================  ======  ======================  ========
 Chains          Place                       Clock   Length (flip-flops)     Inverts
@@ -282,7 +280,7 @@ the outline, so the pad centres are at
 
 Each pad feeds every strap of its rail under it, at points 4 um apart along the strap.
 The read-back of ``make views`` checks that every feed point lies on a supply pin of
-its rail in the LEF (360 points for each rail, R26 views).
+its rail in the LEF (360 points for each rail, R31 views).
 
 7.3 IR drop
 -----------
@@ -350,7 +348,7 @@ The following points limit what the views show.
   that passes through them, the partition's views and the top's views included, is an
   estimate. Their power figures are estimates too.
 * The ASAP7 kit has no layout for these SRAMs, so their cells are empty in both GDS
-  files (read from ``kenton_hre.gds`` and ``hre_port.gds``, R26 views).
+  files, as the GDS merge of each level reports in R31.
 * The partition's Liberty is written from its final database with the extracted
   parasitics of a sign-off run on that database, the corner's own SPEF in each session.
   Up to R23 the step found no SPEF and estimated the wires from placement, which put the
@@ -363,13 +361,14 @@ The following points limit what the views show.
   column channel where no repeater stands; flat timing reads them at their own
   transitions. On R23's top, a 197 ps transition at a partition's ``rst_n`` doubled the
   delay of the delay cell behind the pin, which only flat timing showed.
-* The Liberty views carry no on-chip variation: writing the top's slow view with and
-  without the SDC's derates gave the same figures (R26's database). The chip's derates
-  apply to the block's arcs.
+* The Liberty views carry no on-chip variation. Writing the top's slow view with and
+  without the SDC's derates gave the same figures on R26's database, and this was not
+  measured again on R31's. The chip's derates apply to the block's arcs.
 * The flow's timing model step takes the maximum clock tree path of ``clk`` from the
   network delay of the latest sink, a partition's clock pin, and leaves out the
-  partition's internal latency. On R26 that gave 458.2 to 489.9 ps at the slow corner
-  and a maximum below the minimum at the fast corner (321.1 against 439.7 ps).
+  partition's internal latency. In R31 the step's own views gave 466.5 to 485.3 ps at
+  the slow corner and a maximum below the minimum at the fast corner (316.8 against
+  432.8 ps).
   ``make views`` therefore replaces both clock tree paths of each clock pin with the
   latency that the timer reports over every register (section 4).
 * The Liberty views list VDD and VSS as input pins without timing.
@@ -378,10 +377,13 @@ The following points limit what the views show.
   view has no arc for ``core0_route[10]`` to ``core7_route[10]``. Bit 0 of
   ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and ``s_axi_awaddr[1:0]`` and
   ``s_axi_araddr[1:0]`` are not read, so they have no arc either.
-* The views carry R26's open misses (section 1). A later top database replaces them,
-  and ``make views`` writes them again from it.
+* The views are written from the databases that R31 signed off and timed flat, so they
+  carry its flat setup miss (section 1). A later database replaces them, and ``make
+  views`` writes them again from it.
 * The read-back of ``make views`` times the top's netlist with its SPEF, its SDC and the
   partition's Liberty view, and reports slack without judging it. There the worst setup
-  slack at the slow corner is -1.9 ps at ``g_port[0].u_idle.remaining[6]``, an endpoint
-  that the top's sign-off run times at +3.9 ps, and the worst hold slack at the fast
-  corner is -12.2 ps at ``u_port6/ft_in[512]`` (R26 views).
+  slack at the slow corner is +17.0 ps at ``g_station[0].u_station.tbl_wdata[27]`` and
+  the worst hold slack at the fast corner is +11.7 ps at ``u_table_master.state[1]``,
+  the same slacks as the top's sign-off run (R31 views). The flat setup miss of
+  section 1 does not appear there, since the read-back times each partition on its
+  Liberty view, and only flat timing shows it.

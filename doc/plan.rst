@@ -892,30 +892,37 @@ Port  Processed   Receive bus                        Core-side bus              
 7     u_port7     F1 in u_port6, M5 and M6           south pins, M5                   1 + 9
 ====  ==========  =================================  ===============================  ======
 
-The delays measured on the routed top of run R24 (before its ECO) are given in the
-following table, from flat timing of all nine netlists with their parasitics in mode
-func (``make flat-interfaces``). For each bus and column it takes the worst setup path
-at the slow corner; the segment is its top-level part, from the pin that leaves the
-sending partition, station or die pin to the pin that enters the receiving one. The
-range covers the four columns.
+The delays measured in run R31 are given in the following table, which
+``scripts/bus_table.py`` printed from that run's logs of ``make flat-interfaces``
+(flat timing of all nine netlists with their parasitics in mode func). R31's target
+ran on the sign-off folders, after the top's ECO, whereas R24's earlier figures were
+taken on its routed top before the ECO. For each bus and column the table takes the
+worst setup path at the slow corner, and the segment is its top-level part, from the
+pin that leaves the sending partition, station or die pin to the pin that enters the
+receiving one. The segment range covers the four columns, and each slack is the worst
+of the four, with hold at the fast corner.
 
-==============================  =====================  ===========  ==========
-Bus                             Segment, slow corner   Setup, slow  Hold, fast
-==============================  =====================  ===========  ==========
-rx(2c), die pin to u_port(2c)   103.1 to 285.1 ps      +24.3 ps     -3.8 ps
-rx(2c+1), die pin to F1         324.1 to 337.9 ps      +17.7 ps     -23.0 ps
-rx(2c+1), F1 to u_port(2c+1)    51.9 to 63.0 ps        +279.5 ps    +22.0 ps
-core(2c), u_port(2c) to F1      73.4 to 75.3 ps        +279.2 ps    +5.6 ps
-core(2c), F1 to die pin         71.5 to 72.3 ps        +53.3 ps     +86.7 ps
-core(2c+1) to die pin           61.8 to 63.7 ps        +77.8 ps     +67.5 ps
-table access, station to pins   90.4 to 96.9 ps        +362.5 ps    +42.5 ps
-read data, pins to station      34.4 to 47.4 ps        +584.5 ps    +36.8 ps
-events, pins to registers       43.4 to 53.9 ps        +570.2 ps    +72.9 ps
-==============================  =====================  ===========  ==========
+=============================  ====================  ===========  ==========
+Bus                            Segment, slow corner  Setup, slow  Hold, fast
+=============================  ====================  ===========  ==========
+rx(2c), die pin to u_port(2c)  151.5 to 185.7 ps     -20.3 ps     +43.9 ps
+rx(2c+1), die pin to F1        75.0 to 76.4 ps       -9.5 ps      +44.4 ps
+rx(2c+1), F1 to u_port(2c+1)   116.8 to 127.3 ps     +262.1 ps    +44.9 ps
+core(2c), u_port(2c) to F1     72.1 to 73.2 ps       +225.7 ps    +33.8 ps
+core(2c), F1 to die pin        72.8 to 132.8 ps      +91.6 ps     +63.2 ps
+core(2c+1) to die pin          61.3 to 63.8 ps       +111.6 ps    +55.8 ps
+table access, station to pins  80.5 to 100.1 ps      +403.6 ps    +36.4 ps
+read data, pins to station     34.6 to 47.4 ps       +578.1 ps    +52.2 ps
+events, pins to registers      47.8 to 101.7 ps      +553.7 ps    +79.5 ps
+=============================  ====================  ===========  ==========
 
-The die-pin segments of the receive buses are the longest: the strip buffers carry a
-north pin's beat across the north strip to its partition's pin, up to 338 ps at the
-slow corner.
+Flat setup fails on the two receive buses of the north partitions, in three of the
+four columns into u_port(2c) (worst -20.3 ps) and in all four into F1 (worst -9.5 ps).
+On both, the worst path is a receive valid (``rx0_valid`` to ``rx7_valid``) into a
+register on the partition's free-running branch (section 11), and the segment given
+for F1 is that of the valid bit. The longest die-pin segment is that of rx(2c), up to
+185.7 ps at the slow corner, where the strip buffers carry a north pin's beat across
+the north strip to its partition's pin.
 
 13 Sizing parameter
 ===================

@@ -80,7 +80,8 @@ uncertainty. Figures that rest on the SRAMs' typical-only views are estimates.
 
 The partition's interface budgets with their measured slack, alone and in flat
 timing, are in section 11 of the specification, and the bus plan's measured delays in
-its section 12; the partition's interface slacks are from R31, the rest from R24.
+its section 12, both from R31 (the bus table printed by `scripts/bus_table.py` from
+the run's `make flat-interfaces` logs).
 
 ## Status
 
