@@ -84,6 +84,11 @@ set input_swaps [input_recover::run [get_ports {rx_* ft_in*}] $::env(ECO_INPUT_R
 foreach {name from master} $input_swaps {
   lappend trimmed $name
 }
+
+# The timer's incremental worst slack goes stale over the trial swaps
+# (-1054 ps with no violating path on R31's partition), so the report
+# follows a full update.
+sta::find_timing_cmd 1
 report_worst_slack -min
 report_worst_slack -max
 
