@@ -735,9 +735,15 @@ scan out          600 ps  ``scan_out``      +147.8 / +47.4   +184.6 / +91.1
 
 The two misses in flat timing are the receive valids of the north partitions
 (``rx_valid`` of the partition and ``ft_in[512]``, from the die pins ``rx0_valid`` to
-``rx7_valid``) into registers on the partition's free branch. The top's input budget
-counts from the mean clock arrival, which the partition's clock trim (below) made later
-on its gated branches but not on the free branch.
+``rx7_valid``) into registers on the partition's free branch. Flat timing reads these
+inputs about 120 ps worse in setup than the partition alone and about 12 ps worse in
+hold: the top's path from the die pin takes about 94 ps against the 50 ps left to it,
+and the clock paths of the reference register and the capturing register both run
+through the whole die's tree with 5% derate and no common-path credit. The paths also
+carried delay cells far beyond their hold need. The partition's ECO therefore recovers
+setup on its data inputs (below). In trial R32, on R31's routed databases, flat timing
+then passed in every mode at every corner, with +9.8 ps on the receive group and +39.3
+ps on the feedthrough inputs at the slow corner.
 
 The minimum input budget of 0 ps does not hold at the top: a receive valid from a die
 pin reaches the feedthrough's valid register of a north partition, on the partition's
@@ -777,8 +783,22 @@ clock gates other buffers or delay cells (``BUFx2`` to ``BUFx5`` and ``HB1xp67``
 move is taken when it lowers the sorted list of each bus's worst early and late pair at
 both corners, compared worst first, by at least 0.5 ps; at most six moves are made.
 
+Setup on the data inputs (``rx_*`` and ``ft_in``) is recovered next. Each delay cell on
+a data-input path under 150 ps of setup slack at the slow corner, worst path first, may
+become another delay cell of any size and Vt, if every path through it keeps 20 ps of
+hold over the hold margin below at both corners and its loads stay within the slew
+limit. Of the cells that bring the path to 150 ps, the one that leaves the most hold is
+taken, and otherwise the one with the most setup. The reserve is the 120 ps that flat
+timing loses on these inputs and the 30 ps setup reserve of the hold repair. In R32
+three cells changed, which took ``rx_valid`` to the receive-start register from +100.3
+to +154.7 ps and ``ft_in[512]`` to the feedthrough's valid register from +56.0 to
++158.5 ps alone. The receive start input, ``rx_start``, was above the reserve alone
+(+161.9 ps) and loses 152 ps in flat timing, because its top-level segment is about 70
+ps longer than the valids'.
+
 Hold inside the partition is closed next, on the trimmed clock, by a delay cell beside
-each endpoint under 6 ps of hold slack at the slow or the fast corner (the trim's delay
+each endpoint under 8 ps of hold slack at the slow or the fast corner (6 ps left +4.9 ps
+after the full reroute in R31, and 8 ps left +6.1 ps in R32; the trim's delay
 cells slow down more at the slow corner, so a register behind them can miss hold there
 first), timed with the same parasitics. An endpoint with less than 30 ps of
 setup slack is left, and a cell is not lengthened below 3 ps of setup slack. The same

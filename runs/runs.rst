@@ -67,6 +67,9 @@ R30    both levels, flat             flat timing   -0.7       -0.7         +6.5 
 R31    hre_port, bus clock trim      sign-off (14) +30.4      0            +4.9       --        0      17,748 die
 R31    kenton_hre, after its ECO     sign-off (14) +17.0      0            +11.7      --        0      168,142 die
 R31    both levels, flat             flat timing   -20.3      -121.7       +4.9       --        --     --
+R32    hre_port, input recovery      sign-off (15) +30.5      0            +6.1       --        0      17,748 die
+R32    kenton_hre, R31's layout      sign-off (15) +17.0      0            +11.7      --        0      168,142 die
+R32    both levels, flat             flat timing   +6.5       0            +6.1       --        --     --
 =====  ============================  ============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -103,3 +106,8 @@ R31    both levels, flat             flat timing   -20.3      -121.7       +4.9 
      on nor continued by hand (release 1.1). Both levels ``SIGNOFF PASS`` (28 and 29
      checks). Flat: partition-to-partition skew passes everywhere (worst +28.4 ps
      slow); setup fails in mode func at the slow corner on the north receive valids.
+(15) Trial on copies of R31's routed partition and top: the partition's ECO with the
+     input delay-cell recovery and an 8 ps hold margin. Partition ``SIGNOFF PASS``, 29
+     checks. Top ``SIGNOFF FAIL`` on ``macros`` alone (the new partition abstract
+     against R31's, with which the top was laid out). Flat: every mode and corner
+     passes setup, hold and skew.

@@ -24,11 +24,19 @@ and the hand-off views of both levels are built and read back (`VIEWS PASS`). Th
 partition's hold margin at the fast corner, +4.9 ps, is under the +5.5 ps that closure
 keeps (Status).
 
+Trial R32 (record R32), on copies of R31's routed databases and not a `make signoff`
+run, adds to the partition's ECO a setup recovery on its data inputs and raises its
+hold margin from 6 to 8 ps. Flat timing then passes in every mode at every corner
+(setup +6.5 ps, hold +6.1 ps, skew worst +27.9 ps), and the partition signs off with
++6.1 ps of hold. The top's sign-off of the trial fails only `macros`, because its
+layout was made with R31's partition abstract. A clean `make signoff` at a commit with
+this ECO is the next step, and until it passes the design is not signed off.
+
 Release 1.1 is commit `1c3c487` with run R31 (record R31): the hand-off views
-(`make views`, in the run) and the figures below come from it, while the integration
-notes still give release 1.0's view figures (R26). It supersedes
-release 1.0 (commit `3773a92`, run R26); neither release is signed off. Later commits
-change only documents, run records and one comment in `flow/scripts/clock_trim.tcl`.
+(`make views`, in the run), the integration notes and the figures below come from it.
+It supersedes release 1.0 (commit `3773a92`, run R26); neither release is signed off.
+Later commits add the input recovery and the 8 ps hold margin to the partition's ECO
+(trial R32), the bus table's generator, documents and run records.
 
 R31 holds the third attempt at the partition-to-partition skew: the partition's ECO
 trims its clock on the buses' register pairs by giving the tree stage's delay buffers
@@ -129,27 +137,29 @@ Open:
 - Flat setup in mode func at the slow corner, R31: -20.3 ps (TNS -121.7 ps) from the
   die pins `rx0_valid` to `rx7_valid` into the receive start, flit edge and
   feedthrough valid registers of all four north partitions (worst per partition -4.5,
-  -4.6, -18.6 and -20.3 ps, `make flat-interfaces`), which sit on the partition's free
-  branch. The top's input budget of 400 ps counts from the mean clock arrival, and
-  the partition's clock trim made its gated branches later but not the free branch
-  (R29, before the trim: +7.3 ps on the same paths). Setup passes at the typical and
-  fast corners and in mode shift. Next: weigh the die inputs to the free branch in the
-  trim's score, or delay the free branch with the receive group.
+  -4.6, -18.6 and -20.3 ps, `make flat-interfaces`). Flat timing reads these inputs
+  about 120 ps worse than the partition alone (the top's path and the whole die's
+  clock derate without common-path credit), and their paths carried delay cells far
+  beyond their hold need. The partition's ECO now makes such cells faster while hold
+  keeps 20 ps over the margin (specification, section 11); in trial R32 flat setup
+  passed at every corner (+6.5 ps on the core reset's release, +9.8 ps on `rx4_start`).
+  Open until a clean `make signoff` repeats it.
 - Partition-to-partition skew (bar 30 ps): passes in R31 at every corner (worst +28.4
   ps slow), at the third attempt (record R31); the earlier attempts were the pin trim
   at the tree stage (R26 to R29, core bus down to -39.5 ps) and the clock trim by Vt
-  swaps (trial R30, -32.9 ps). Its margin at the slow corner is 1.6 ps, and the fix
-  cost the flat setup miss above, so the class is closed only together with that miss.
+  swaps (trial R30, -32.9 ps). Its margin at the slow corner is 1.6 ps (2.1 ps in
+  trial R32), and the class is closed only together with the flat setup miss above.
 - The partition's hold margin at the fast corner fell from +5.8 ps (R29) to +4.9 ps in
   R31, under the +5.5 ps that the closure plan keeps: the D pin of
   `u_crc.crc_state[2]` was not under the ECO's 6 ps margin before its full reroute and
   reads +4.9 ps after it, and the ECO does not time its endpoints again after routing.
+  With the margin at 8 ps, trial R32 reads +6.1 ps; open until a clean run repeats it.
 - The top's ECO: its setup Vt swaps can break hold (R29: -5.28 ps at the fast corner
   on a scan input), which sends the stage to its hold repair and a full reroute
   (54 minutes); it then closes. In R31 one swap kept hold and no wire changed.
-- The integration notes give release 1.0's view figures (R26); they are not yet
-  brought to R31's views. The bus plan's measured delays and the flat column of the
-  interface budgets in the specification are from R24.
+- The integration notes and the bus plan's measured delays give release 1.1's figures
+  (R31), but one figure stays R26's and says so: the Liberty views written with and
+  without the SDC's derates, compared on R26's database only.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
@@ -175,7 +185,7 @@ KLayout and Python 3.
 | `make signoff` | Both levels from a clean checkout to GDS with the top's ECO, their full sign-off runs, flat timing, the target checks, the channel-wire count, the top's scan shift and the power ratio on the final databases, and the hand-off views |
 | `make layout` | Both levels to GDS, the partition's hand-off views and the top's ECO |
 | `make signoff-port`, `make signoff-top` | The full sign-off run of one level |
-| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the ECO on the routed partition, timed on sign-off's parasitics: the clock trim on the partition-to-partition buses' register pairs, hold at the slow and fast corners and slew, then every signal net routed anew; the views and the top read it |
+| `make port-place`, `port-cts`, `port-route`, `port-final`, `port-eco`, `port-views` | The partition to a stage; `port-eco` is the ECO on the routed partition, timed on sign-off's parasitics: the clock trim on the partition-to-partition buses' register pairs, setup recovery on the data inputs' delay cells, hold at the slow and fast corners and slew, then every signal net routed anew; the views and the top read it |
 | `make top-place`, `top-cts`, `top-route`, `top-final`, `top-eco` | The top to a stage; `top-eco` times the routed top on sign-off's parasitics at three corners and writes the variant `eco`, which sign-off reads by default: the partition clock pins are trimmed to each other by Vt swaps of the partitions' tree, setup misses are mended by Vt swaps without touching a wire, hold misses by delay cells with every signal net routed again (`top-eco-only` starts from the routed top on hand; `-D variant=base` reads the top before it) |
 | `make function` | `signoff` testbench, coverage and mutants at both levels |
 | `make early` | `signoff --early` at both levels |
