@@ -143,7 +143,8 @@ Open:
   beyond their hold need. The partition's ECO now makes such cells faster while hold
   keeps 20 ps over the margin (specification, section 11); in trial R32 flat setup
   passed at every corner (+6.5 ps on the core reset's release, +9.8 ps on `rx4_start`).
-  Open until a clean `make signoff` repeats it.
+  Open until a clean `make signoff` repeats it; it stands in `signoff/pending` as
+  the project's own row `flat_timing`.
 - Partition-to-partition skew (bar 30 ps): passes in R31 at every corner (worst +28.4
   ps slow), at the third attempt (record R31); the earlier attempts were the pin trim
   at the tree stage (R26 to R29, core bus down to -39.5 ps) and the clock trim by Vt
