@@ -24,11 +24,18 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Straps over the whole die. M7 crosses every partition's M6 pins at 6.4 um
-# per rail. M8 and M9 carry only supply, so they take the widest strap the
-# deck allows at the same pitch, about 60% of each layer, for the block's
-# full-load current from the bumps.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.656 -pitch 6.4 -offset 3.2
+# Straps over the whole die. M7 crosses every partition's M6 pins at
+# 5.636 um per rail, a 24th of the partitions' 135.264 um pitch, so that
+# every partition sits under the same M7 pattern. The offset puts a pair
+# of straps, 0.256 um apart, 0.4 um either side of each partition's centre
+# column (x = 71.652 + 135.264 k um; the core starts at 1.08 um and the
+# first strap of a pair is VSS). The partition's current enters the top's
+# grid mostly at its centre: with the nearest strap about 3 um away over
+# M6, the top's static drop at full load was 2.29% (VDD) and 2.51% (VSS)
+# in run R34. M8 and M9 carry only supply, so they take the widest strap
+# the deck allows, about 60% of each layer, for the block's full-load
+# current from the bumps.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.636 -offset 2.54
 add_pdn_stripe -grid top -layer M8 -width 2.0   -spacing 1.2   -pitch 6.4 -offset 3.2
 add_pdn_stripe -grid top -layer M9 -width 2.0   -spacing 1.2   -pitch 6.4 -offset 3.2
 
