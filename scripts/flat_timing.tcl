@@ -175,64 +175,17 @@ if {$flat(instances) ne {u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6
 }
 
 # ----------------------------------------------------------------------
-# Constraints
-# ----------------------------------------------------------------------
-
-# The SDC propagates the clocks when told that the tree is built
-set ::sdc_mode $flat(mode)
-set ::clock_tree_built $flat(propagated)
-checked "constraints" { read_sdc $flat(root)/constraints/kenton_hre.sdc }
-
-foreach clock [all_clocks] {
-    if {$flat(propagated) && ![get_property $clock is_propagated]} {
-        fail "clock [get_name $clock] is not propagated"
-    }
-}
-
-# The specification's derates come from the SDC itself, so they are
-# read back from the constraints as the timer holds them
-file mkdir $flat(work)
-set flat(constraints) $flat(work)/constraints_$flat(mode)_$flat(corner).sdc
-write_sdc -no_timestamp $flat(constraints)
-set channel [open $flat(constraints)]
-set derates {}
-foreach line [split [read $channel] \n] {
-    if {![regexp {^set_timing_derate((?:\s+-[a-z_]+)*?)\s+-(early|late)\s+([0-9.]+)\s*(.*)$} $line -> options side value objects]} continue
-    set types [regexp -all -inline {\-(?:cell_delay|net_delay)} $options]
-    if {![llength $types]} {
-        set types {-cell_delay -net_delay}
-    }
-    if {[regexp {get_lib_cells \{?([^\s\}]+)} $objects -> cell]} {
-        set objects [lindex [split $cell /] end]
-    } else {
-        set objects design
-    }
-    foreach type $types {
-        dict set derates $objects $type $side [expr {double($value)}]
-    }
-}
-close $channel
-set expected {
-    design          -cell_delay {early 0.95 late 1.05}
-    design          -net_delay  {early 0.95 late 1.05}
-    fakeram7_256x32 -cell_delay {early 0.90 late 1.10}
-    fakeram_256x64  -cell_delay {early 0.90 late 1.10}
-}
-foreach {objects type sides} $expected {
-    dict for {side value} $sides {
-        if {![dict exists $derates $objects $type $side]
-            || abs([dict get $derates $objects $type $side] - $value) > 1e-6} {
-            fail "derate $side $type on $objects is not $value in the constraints as read"
-        }
-    }
-}
-puts "Derates: 5% on cells and nets, 10% on both SRAM cells"
-puts [format "Elapsed %.0f s" [elapsed_run_time]]
-
-# ----------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------
 
+# The parasitics are read ahead of the constraints, in the order that
+# sign-off reads them: the SDC takes the register nearest the clock's mean
+# arrival as the reference of its port budgets, and that choice needs the
+# extracted clock wires. Read the other way round, the partition's own
+# budgets counted from a register 2.6 ps earlier than in sign-off, so that
+# its feedthrough inputs read +2.6 ps of hold at the fast corner against
+# sign-off's +5.2 ps (run R34).
+#
 # Every level needs its own SPEF. FLAT_SPEF_top or FLAT_SPEF_u_port3,
 # for example, replaces one level's file, and a development run reads
 # only those.
@@ -349,6 +302,61 @@ if {[llength $problems]} {
     }
     fail "parasitics: [join $problems {; }]"
 }
+puts [format "Elapsed %.0f s" [elapsed_run_time]]
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# The SDC propagates the clocks when told that the tree is built
+set ::sdc_mode $flat(mode)
+set ::clock_tree_built $flat(propagated)
+checked "constraints" { read_sdc $flat(root)/constraints/kenton_hre.sdc }
+
+foreach clock [all_clocks] {
+    if {$flat(propagated) && ![get_property $clock is_propagated]} {
+        fail "clock [get_name $clock] is not propagated"
+    }
+}
+
+# The specification's derates come from the SDC itself, so they are
+# read back from the constraints as the timer holds them
+file mkdir $flat(work)
+set flat(constraints) $flat(work)/constraints_$flat(mode)_$flat(corner).sdc
+write_sdc -no_timestamp $flat(constraints)
+set channel [open $flat(constraints)]
+set derates {}
+foreach line [split [read $channel] \n] {
+    if {![regexp {^set_timing_derate((?:\s+-[a-z_]+)*?)\s+-(early|late)\s+([0-9.]+)\s*(.*)$} $line -> options side value objects]} continue
+    set types [regexp -all -inline {\-(?:cell_delay|net_delay)} $options]
+    if {![llength $types]} {
+        set types {-cell_delay -net_delay}
+    }
+    if {[regexp {get_lib_cells \{?([^\s\}]+)} $objects -> cell]} {
+        set objects [lindex [split $cell /] end]
+    } else {
+        set objects design
+    }
+    foreach type $types {
+        dict set derates $objects $type $side [expr {double($value)}]
+    }
+}
+close $channel
+set expected {
+    design          -cell_delay {early 0.95 late 1.05}
+    design          -net_delay  {early 0.95 late 1.05}
+    fakeram7_256x32 -cell_delay {early 0.90 late 1.10}
+    fakeram_256x64  -cell_delay {early 0.90 late 1.10}
+}
+foreach {objects type sides} $expected {
+    dict for {side value} $sides {
+        if {![dict exists $derates $objects $type $side]
+            || abs([dict get $derates $objects $type $side] - $value) > 1e-6} {
+            fail "derate $side $type on $objects is not $value in the constraints as read"
+        }
+    }
+}
+puts "Derates: 5% on cells and nets, 10% on both SRAM cells"
 puts [format "Elapsed %.0f s" [elapsed_run_time]]
 
 # ----------------------------------------------------------------------

@@ -65,13 +65,9 @@ foreach line [split $output \n] {
     }
 }
 
-set ::sdc_mode func
-set ::clock_tree_built 1
-read_sdc $root/constraints/hre_port.sdc
-foreach clock [all_clocks] {
-    set_propagated_clock $clock
-}
-
+# The parasitics come ahead of the constraints, in sign-off's order: the
+# SDC's reference register, the one nearest the clock's mean arrival, is
+# chosen on the extracted clock wires.
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 sta::redirect_string_begin
 set failed [catch {read_spef $spef} message]
@@ -80,6 +76,13 @@ sta::set_path_divider /
 if {$failed || [regexp -line {^(Warning|Error)} $output]} {
     puts $output
     fail "SPEF $spef does not read cleanly"
+}
+
+set ::sdc_mode func
+set ::clock_tree_built 1
+read_sdc $root/constraints/hre_port.sdc
+foreach clock [all_clocks] {
+    set_propagated_clock $clock
 }
 
 set groups {
