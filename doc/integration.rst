@@ -272,9 +272,11 @@ delivers the shifted bits inverted (Kenton-HRE specification, section 9). In mod
 VDD and VSS are LEF pins on M9 only. VSS is a set of 88 vertical straps and VDD a set
 of 87, each 2.0 um wide and 6.4 um from the next of its rail, from y = 1.071 to
 296.739 um. The VSS straps start at x = 3.28 um and the VDD straps at x = 6.48 um.
-Below them the grid has horizontal M8 straps of 2.0 um and vertical M7 straps of
-0.544 um at the same pitch, and M7 joins the partitions' M6 supply pins. M8 and M9
-carry power only, and the block's signal wiring uses M2 to M7.
+Below them the grid has horizontal M8 straps of 2.0 um at the same pitch and vertical
+M7 straps of 0.544 um, 100 for each rail, 5.636 um from the next of their rail. Over
+each partition's centre column a VSS and a VDD M7 strap stand 0.4 um either side of
+the centre, and M7 joins the partitions' M6 supply pins. M8 and M9 carry power only,
+and the block's signal wiring uses M2 to M7.
 
 7.2 Bump model
 --------------

@@ -817,8 +817,11 @@ from this final database, and the top reads nothing earlier.
 The limit of 3% static IR drop per rail is shared between the levels, because their
 drops add. The partition's share must also cover its M6 straps between the top's M7
 straps, which its own run does not see, so the top's M7 straps over the partitions are
-at most 20 um apart. They are 6.4 um apart for each rail, and M8 and M9, which carry
-only supply, take straps of 2.0 um, the widest that the deck allows, at the same pitch.
+at most 20 um apart. They are 5.636 um apart for each rail, a 24th of the partitions'
+pitch, with a VSS and a VDD strap 0.4 um either side of each partition's centre
+column, where the sign-off check feeds the partition's current into the top's grid.
+M8 and M9, which carry only supply, take straps of 2.0 um, the widest that the deck
+allows, every 6.4 um.
 Power and IR drop are taken at full load, on the phase of the testbench's workload in
 which every port runs at line rate. The top's bumps of 16 um at a 50 um pitch are
 modelled as points along the M9 straps under each pad. Idle power counts standard cells only and is taken
