@@ -105,14 +105,16 @@ L6   A reset in the ACK state of a table       minor     ``tbl_rdata`` is regist
      read left the row's word on                         reset, like ``tbl_ack``.
      ``tbl_rdata`` for a cycle without
      ``tbl_ack``.
-L7   Power and static IR drop were signed      serious   Power and IR are taken on the phase       R34
-     off over the whole workload, about a                with every port at line rate, and the
-     third of full load (partition 20.7                  top's M7 straps run at 6.4 um per rail
-     against 69.0 mW), so the top's 1.48% of             with M8 and M9 at 2.0 um every 6.4 um.
-     R31 scales to at least 4.7%, over its               The top still misses at full load
-     2.0% share.                                         (R34: 2.51%), and M7 straps over each
-                                                         partition's centre column are to
-                                                         follow.
+L7   Power and static IR drop were signed      serious   Power and IR are taken on the phase       R34, R35
+     off over the whole workload, about a                with every port at line rate. The
+     third of full load (partition 20.7                  top's M8 and M9 run at 2.0 um every
+     against 69.0 mW), so the top's 1.48% of             6.4 um, and its M7 straps every
+     R31 scales to at least 4.7%, over its               5.636 um per rail, with a VSS and a VDD
+     2.0% share.                                         strap 0.4 um either side of each
+                                                         partition's centre column, where the
+                                                         partition's current enters. The top
+                                                         drops 1.75% at full load (R35; R34,
+                                                         M7 every 6.4 um: 2.51%).
 D1   The plan fed the translation SRAM         serious   The result is registered, so with S = 2   workload, first placed
      output unregistered into the crossbar,              the crossbar moves to P7 and the output   partition
      which leaves no margin for the 10%                  to P9. Latency is 10 cycles at two

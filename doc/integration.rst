@@ -13,35 +13,27 @@ clocking and floorplan in the Kenton-HRE specification. These notes give what th
 needs to place, connect, clock, test and power the block, and take over from section 13
 of the interface specification.
 
-The block is not signed off, because flat timing of all nine netlists fails setup in
-mode func at the slow corner by 20.3 ps (TNS -121.7 ps) on the receive valids of the
-north partitions, while both levels end ``SIGNOFF PASS``. The worst paths run from
-``rx6_valid`` into ``u_port6`` and from ``rx4_valid`` into ``u_port4`` (Kenton-HRE
-specification, section 11). Flat timing passes in mode func at the typical and fast
-corners and in mode shift at all three, and flat hold and partition-to-partition skew
-(worst 28.4 ps against 30 ps) pass in every mode at every corner.
+The block is signed off at release 1.2, run R35: both levels end ``SIGNOFF PASS``,
+and flat timing of all nine netlists passes setup, hold and partition-to-partition skew
+in both modes at every corner.
 
-The current views are those of release 1.1, written in run R31, a ``make signoff`` from
-a clean checkout of that release, from the partition's final database and the routed
-top after its ECO. In that run the sign-off of the partition ``hre_port`` passes 28
-checks and that of the top 29. The top meets setup with +17.0 ps at the slow corner and
-hold with +11.7 ps at the fast corner, with port skew 25.5 ps, clock slew 43.9 ps,
-static IR drop 1.48% and 0 DRC markers. Release 1.0 (run R26)
-failed the top's sign-off on hold, and these views replace its views.
+The current views are those of release 1.2, written in run R35, a ``make signoff`` from
+a clean checkout, from the partition's final database and the routed top after its
+ECO. In that run the sign-off of the partition ``hre_port`` passes 28 checks and that of
+the top 29. The top meets setup with +11.5 ps at the slow corner and hold with +15.7 ps
+at the fast corner, with port skew 23.1 ps, clock slew 46.4 ps, static IR drop at full
+load of 1.70% (VDD) and 1.75% (VSS) and 0 DRC markers. Flat timing meets setup with
++5.3 ps and hold with +7.7 ps, and the worst partition-to-partition skew is 21.8 ps
+against 30 ps. These views replace those of release 1.1 (run R31), which were written
+from the RTL before four repairs at the ports (Kenton-HRE design review, rows L1 and L4
+to L6) and failed flat setup, and those of release 1.0 (run R26).
 
-Figures measured by ``make views`` on R31's databases are marked "R31 views", and those
+Figures measured by ``make views`` on R35's databases are marked "R35 views", and those
 from a run's sign-off, flow or record name the run. The few figures that rest on an
 earlier run name that run.
 
-Run R34, a ``make signoff`` of the current RTL with its four port repairs, wrote views
-of both levels that read back with ``VIEWS PASS``, and its flat timing passes in every
-mode at every corner. Its top misses the static IR drop share at full load (section
-7.3), so it is not a release. The power and IR figures of section 7 are R34's, and
-every other measured figure here is still that of release 1.1, of the RTL before the
-repairs.
-
 ``make views`` writes the views of both levels, reads them back in OpenROAD and ends
-with ``VIEWS PASS`` or ``VIEWS FAIL``. On R31's databases it ends ``VIEWS PASS`` for
+with ``VIEWS PASS`` or ``VIEWS FAIL``. On R35's databases it ends ``VIEWS PASS`` for
 both levels in both modes at all three corners. The views of the top are listed in the
 following table. The partition's views have the same names under
 ``build/views/hre_port``.
@@ -192,26 +184,26 @@ signal of the block runs between two instances, and the block sets no relation b
 the clocks of different instances.
 
 The insertion delay at each corner is given in the following table, measured by
-``make views`` on R31's databases (R31 views, release 1.1). The Liberty range is the
+``make views`` on R35's databases (R35 views, release 1.2). The Liberty range is the
 minimum and maximum clock tree path of the pin in the top's view, for a rising edge,
 from the pin to every register, those inside the partitions included, without
 derates. The mean arrival is the reference of the port budgets (section 3), taken with
 the SDC's ``BUFx4_ASAP7_75t_R`` at the clock pin and its 5% derates. It equals the
-figure of R31's sign-off run of the top.
+figure of R35's sign-off run of the top.
 
 =======  ===================  ===================  ============  ============
 Corner   ``clk``, Liberty     ``axi_clk``,         ``clk`` mean  ``aclk``
                               Liberty                            mean
 =======  ===================  ===================  ============  ============
-slow     690.5 to 811.5 ps    736.1 to 763.7 ps    794.0 ps      783.8 ps
-typical  531.5 to 615.8 ps    545.4 to 567.8 ps    589.4 ps      576.3 ps
-fast     432.8 to 508.7 ps    431.8 to 451.4 ps    469.3 ps      453.8 ps
+slow     699.9 to 806.7 ps    735.5 to 755.9 ps    795.6 ps      783.5 ps
+typical  540.2 to 611.6 ps    545.0 to 560.2 ps    590.4 ps      575.8 ps
+fast     431.0 to 502.7 ps    431.7 to 444.2 ps    470.1 ps      453.5 ps
 =======  ===================  ===================  ============  ============
 
 The latest ``clk`` sinks are registers inside the partitions. The partition's own view
-gives its ``clk`` pin a clock tree path of 224.0 to 326.2 ps at the slow corner, 168.7
-to 240.3 ps at the typical corner and 138.2 to 191.9 ps at the fast corner (R31 views).
-Release 1.0's views (R26) gave the top's ``clk`` 707.0 to 816.4 ps at the slow corner.
+gives its ``clk`` pin a clock tree path of 231.9 to 322.2 ps at the slow corner, 176.9
+to 236.8 ps at the typical corner and 146.3 to 186.7 ps at the fast corner (R35 views).
+Release 1.1's views (R31) gave the top's ``clk`` 690.5 to 811.5 ps at the slow corner.
 
 5 Resets
 ========
@@ -244,18 +236,19 @@ are never reset.
 ======
 
 The block is full scan with 35 chains. The chains are given in the following table,
-with the lengths traced on R31's final databases by the project's scan trace. R31's scan
-shift simulation of the routed top, with the routed partition in every instance, passed
-every chain without an error.
+with the lengths traced by the project's scan trace and confirmed by R35's scan shift
+simulation of the routed top, with the routed partition in every instance, which
+passed every chain without an error.
 
 ==============  ==========================  ======  ======================  ========
 Chains          Place                       Clock   Length (flip-flops)     Inverts
 ==============  ==========================  ======  ======================  ========
-4p to 4p+3      partition ``u_portp``,      clk     1,528 (even chains),    odd
-                p = 0 to 7                          1,529 (odd chains)      chains
+4p              partition ``u_portp``,      clk     1,528                   no
+                p = 0 to 7
+4p+1 to 4p+3    partition ``u_portp``       clk     1,529                   yes
 32              top                         clk     1,509                   yes
-33              top                         clk     1,510                   no
-34              top                         aclk    128                     no
+33              top                         clk     1,511                   yes
+34              top                         aclk    129                     yes
 ==============  ==========================  ======  ======================  ========
 
 Shift runs both clocks at 100 MHz with ``scan_en`` = 1, which also opens every clock
@@ -290,7 +283,7 @@ the outline, so the pad centres are at
 
 Each pad feeds every strap of its rail under it, at points 4 um apart along the strap.
 The read-back of ``make views`` checks that every feed point lies on a supply pin of
-its rail in the LEF (720 points for each rail, R34 views).
+its rail in the LEF (720 points for each rail, R35 views).
 
 7.3 IR drop
 -----------
@@ -305,14 +298,16 @@ The measured drops are given in the following table.
 =========  =====  ================================  ======================
 Level      Limit  Measured                          Run
 =========  =====  ================================  ======================
-partition  1.0%   0.63% (4.4 mV) at 69.0 mW         R34, partition run
-top        2.0%   VDD 2.29%, VSS 2.51% (17.5 mV),   R34, top after its ECO
-                  over the limit
+partition  1.0%   0.63% (4.4 mV) at 69.0 mW         R35, partition run
+top        2.0%   VDD 1.70% (11.9 mV), VSS 1.75%    R35, top after its ECO
+                  (12.3 mV) at 573.8 mW
 =========  =====  ================================  ======================
 
-The top's drop misses its share. The sign-off check places each partition's current at
-the centre points of its M6 supply pins, and the path from each partition's centre
-column to the bumps carries it (Kenton-HRE run record R34, section 4).
+The sign-off check places each partition's current at the centre points of its M6
+supply pins. A VSS and a VDD M7 strap therefore stand 0.4 um either side of each
+partition's centre column (section 7.1), and the worst drops are at those centres, VDD
+at ``u_port4`` and VSS at ``u_port1``. With M7 straps every 6.4 um and none aligned to
+the centres, the top dropped 2.29% and 2.51% (Kenton-HRE run record R34, section 4).
 
 7.4 Power
 ---------
@@ -325,11 +320,11 @@ following table.
 ================================================  ========  ============================
 Figure                                            Value     Source
 ================================================  ========  ============================
-sign-off power of one partition, SRAMs included   69.0 mW   R34, partition run
-of it in the SRAMs                                33.0 mW   R34, partition run
-sign-off power of the block, partitions included  573.3 mW  R34, top after its ECO
-standard cells, full load, typical corner         311.5 mW  ``make power`` in R34
-standard cells, all ports idle, typical corner    15.8 mW   ``make power`` in R34
+sign-off power of one partition, SRAMs included   69.0 mW   R35, partition run
+of it in the SRAMs                                33.0 mW   R35, partition run
+sign-off power of the block, partitions included  573.8 mW  R35, top after its ECO
+standard cells, full load, typical corner         312.0 mW  ``make power`` in R35
+standard cells, all ports idle, typical corner    15.8 mW   ``make power`` in R35
 ================================================  ========  ============================
 
 The sign-off figures are the power of the workload's phase with every port at line
@@ -367,7 +362,7 @@ The following points limit what the views show.
   that passes through them, the partition's views and the top's views included, is an
   estimate. Their power figures are estimates too.
 * The ASAP7 kit has no layout for these SRAMs, so their cells are empty in both GDS
-  files, as the GDS merge of each level reports in R31.
+  files, as the GDS merge of each level reports in R35.
 * The partition's Liberty is written from its final database with the extracted
   parasitics of a sign-off run on that database, the corner's own SPEF in each session.
   Up to R23 the step found no SPEF and estimated the wires from placement, which put the
@@ -382,12 +377,12 @@ The following points limit what the views show.
   delay of the delay cell behind the pin, which only flat timing showed.
 * The Liberty views carry no on-chip variation. Writing the top's slow view with and
   without the SDC's derates gave the same figures on R26's database, and this was not
-  measured again on R31's. The chip's derates apply to the block's arcs.
+  measured again on a later one. The chip's derates apply to the block's arcs.
 * The flow's timing model step takes the maximum clock tree path of ``clk`` from the
   network delay of the latest sink, a partition's clock pin, and leaves out the
-  partition's internal latency. In R31 the step's own views gave 466.5 to 485.3 ps at
-  the slow corner and a maximum below the minimum at the fast corner (316.8 against
-  432.8 ps).
+  partition's internal latency. In R35 the step's own views gave 468.0 to 484.5 ps at
+  the slow corner and a maximum below the minimum at the fast corner (315.9 against
+  431.0 ps).
   ``make views`` therefore replaces both clock tree paths of each clock pin with the
   latency that the timer reports over every register (section 4).
 * The Liberty views list VDD and VSS as input pins without timing.
@@ -396,13 +391,12 @@ The following points limit what the views show.
   view has no arc for ``core0_route[10]`` to ``core7_route[10]``. Bit 0 of
   ``s_axi_bresp`` and ``s_axi_rresp`` is constant, and ``s_axi_awaddr[1:0]`` and
   ``s_axi_araddr[1:0]`` are not read, so they have no arc either.
-* The views are written from the databases that R31 signed off and timed flat, so they
-  carry its flat setup miss (section 1). A later database replaces them, and ``make
-  views`` writes them again from it.
+* The views are written from the databases that R35 signed off and timed flat. A later
+  database replaces them, and ``make views`` writes them again from it.
 * The read-back of ``make views`` times the top's netlist with its SPEF, its SDC and the
   partition's Liberty view, and reports slack without judging it. There the worst setup
-  slack at the slow corner is +17.0 ps at ``g_station[0].u_station.tbl_wdata[27]`` and
-  the worst hold slack at the fast corner is +11.7 ps at ``u_table_master.state[1]``,
-  the same slacks as the top's sign-off run (R31 views). The flat setup miss of
-  section 1 does not appear there, since the read-back times each partition on its
-  Liberty view, and only flat timing shows it.
+  slack at the slow corner is +11.5 ps at ``g_station[1].u_station.tbl_wdata[26]`` and
+  the worst hold slack at the fast corner is +15.7 ps at
+  ``u_table_master.counter_read[5]``, the same slacks as the top's sign-off run (R35
+  views). Paths inside a partition appear there only through its Liberty view, and
+  only flat timing times them with the top's wires.

@@ -714,25 +714,25 @@ in the following table, in mode func, setup at the slow corner and hold at the f
 corner. The partition alone is its sign-off netlist and extracted parasitics under its
 own constraints (``make port-interfaces``); flat timing is all nine netlists with
 their parasitics (``make flat-interfaces``), over the paths through the group's pins in
-all eight instances. Both come from run R34.
+all eight instances. Both come from run R35, at ``70b8edf``.
 
 ================  ======  ================  ===============  ===============
 Group             Budget  Pins              Partition alone  Flat timing
                                             setup / hold     setup / hold
 ================  ======  ================  ===============  ===============
-receive           450 ps  ``rx_*``          +162.6 / +3.8    +22.1 / +30.1
-feedthrough in    450 ps  ``ft_in``         +139.1 / +2.6    +45.8 / +23.0
-control in        450 ps  ``rst_n``,        +36.9 / +10.0    +35.9 / +43.0
+receive           450 ps  ``rx_*``          +156.7 / +6.5    +5.3 / +30.9
+feedthrough in    450 ps  ``ft_in``         +133.2 / +5.3    +34.1 / +33.7
+control in        450 ps  ``rst_n``,        +31.1 / +12.8    +34.2 / +43.8
                           ``pipe_clk_en``,
                           ``tbl_*`` inputs
-scan in           450 ps  ``scan_in``       +215.7 / +7.9    +42.3 / +31.4
-core out          600 ps  ``core_*``        +134.0 / +51.7   +141.1 / +35.0
-feedthrough out   600 ps  ``ft_out``        +81.1 / +55.8    +81.2 / +30.4
-control out       600 ps  ``tbl_ack``,      +92.0 / +72.3    +566.9 / +44.9
+scan in           450 ps  ``scan_in``       +209.9 / +10.7   +37.9 / +42.3
+core out          600 ps  ``core_*``        +139.9 / +48.9   +147.4 / +34.6
+feedthrough out   600 ps  ``ft_out``        +87.0 / +53.1    +89.4 / +30.9
+control out       600 ps  ``tbl_ack``,      +97.8 / +69.5    +565.3 / +45.0
                           ``tbl_err``,
                           ``tbl_rdata``,
                           ``evt_status``
-scan out          600 ps  ``scan_out``      +127.0 / +75.9   +181.3 / +119.7
+scan out          600 ps  ``scan_out``      +132.9 / +73.2   +180.7 / +115.2
 ================  ======  ================  ===============  ===============
 
 Flat timing reads the receive valids of the north partitions (``rx_valid`` of the
@@ -741,10 +741,13 @@ partition and ``ft_in[512]``, from the die pins ``rx0_valid`` to ``rx7_valid``) 
 more than the 50 ps left to it, and the clock paths of the reference register and the
 capturing register both run through the whole die's tree with 5% derate and no
 common-path credit. The partition's ECO therefore recovers setup on its data inputs
-(below), and in R34 the receive group keeps +22.1 ps in flat timing. The partition
-alone reads hold on the receive and feedthrough inputs at +3.8 and +2.6 ps at the fast
-corner, below the +5.2 ps of the partition's sign-off, and the difference has not been
-traced.
+(below), and in R35 the receive group keeps +5.3 ps in flat timing (``rx2_valid`` into
+``u_port2``'s flit edge register). Both reports read the parasitics before the
+constraints, as sign-off does, because the SDC takes the register nearest the mean
+clock arrival as the budgets' reference, and that choice needs the extracted clock
+wires. Read the other way round, flat timing put setup across the partitions'
+boundaries at +17.1 ps at the slow corner (R35 at ``2d404a9``), and the partition alone
+read its feedthrough inputs' hold at +2.6 ps, against +5.2 ps in its sign-off (R34).
 
 The minimum input budget of 0 ps does not hold at the top: a receive valid from a die
 pin reaches the feedthrough's valid register of a north partition, on the partition's
@@ -799,7 +802,7 @@ ps longer than the valids'.
 
 Hold inside the partition is closed next, on the trimmed clock, by a delay cell beside
 each endpoint under 8 ps of hold slack at the slow or the fast corner (6 ps left +4.9 ps
-after the full reroute in R31, and 8 ps left +6.1 ps in R32 and +5.2 ps in R34; the trim's delay
+after the full reroute in R31, and 8 ps left +6.1 ps in R32 and +5.2 ps in R34 and R35; the trim's delay
 cells slow down more at the slow corner, so a register behind them can miss hold there
 first), timed with the same parasitics. An endpoint with less than 30 ps of
 setup slack is left, and a cell is not lengthened below 3 ps of setup slack. The same
@@ -919,7 +922,7 @@ Port  Processed   Receive bus                        Core-side bus              
 7     u_port7     F1 in u_port6, M5 and M6           south pins, M5                   1 + 9
 ====  ==========  =================================  ===============================  ======
 
-The delays measured in run R34 are given in the following table, which
+The delays measured in run R35 are given in the following table, which
 ``scripts/bus_table.py`` printed from that run's logs of ``make flat-interfaces``
 (flat timing of all nine netlists with their parasitics in mode func), run on the
 sign-off folders after the top's ECO. For each bus and column the table takes the
@@ -931,23 +934,26 @@ of the four, with hold at the fast corner.
 =============================  ====================  ===========  ==========
 Bus                            Segment, slow corner  Setup, slow  Hold, fast
 =============================  ====================  ===========  ==========
-rx(2c), die pin to u_port(2c)  186.6 to 241.6 ps     +22.1 ps     +30.1 ps
-rx(2c+1), die pin to F1        143.9 to 145.6 ps     +45.8 ps     +23.0 ps
-rx(2c+1), F1 to u_port(2c+1)   164.3 to 270.1 ps     +394.1 ps    +30.4 ps
-core(2c), u_port(2c) to F1     99.4 to 106.0 ps      +312.7 ps    +35.0 ps
-core(2c), F1 to die pin        64.2 to 64.8 ps       +81.2 ps     +67.2 ps
-core(2c+1) to die pin          62.7 to 64.0 ps       +141.1 ps    +64.8 ps
-table access, station to pins  151.4 to 169.3 ps     +379.3 ps    +43.0 ps
-read data, pins to station     33.1 to 41.0 ps       +591.3 ps    +44.9 ps
-events, pins to registers      46.4 to 67.0 ps       +566.9 ps    +63.3 ps
+rx(2c), die pin to u_port(2c)  190.3 to 237.3 ps     +5.3 ps      +41.3 ps
+rx(2c+1), die pin to F1        144.2 to 330.2 ps     +34.1 ps     +33.7 ps
+rx(2c+1), F1 to u_port(2c+1)   165.4 to 270.1 ps     +395.1 ps    +30.9 ps
+core(2c), u_port(2c) to F1     99.5 to 106.4 ps      +317.4 ps    +34.6 ps
+core(2c), F1 to die pin        64.1 to 64.8 ps       +89.4 ps     +63.9 ps
+core(2c+1) to die pin          64.0 to 89.7 ps       +147.4 ps    +61.8 ps
+table access, station to pins  150.8 to 167.8 ps     +383.1 ps    +43.8 ps
+read data, pins to station     33.5 to 41.9 ps       +590.9 ps    +45.0 ps
+events, pins to registers      46.5 to 66.5 ps       +565.3 ps    +65.4 ps
 =============================  ====================  ===========  ==========
 
 Every bus meets setup and hold. The tightest are the two receive buses of the north
-partitions, +22.1 ps into u_port(2c) and +45.8 ps into F1, whose worst path is a
-receive valid into a register on the partition's free-running branch (section 11). The
-longest die-pin segment is that of rx(2c), up to 241.6 ps at the slow corner, where
-the strip buffers carry a north pin's beat across the north strip to its partition's
-pin.
+partitions, +5.3 ps into u_port(2c) and +34.1 ps into F1. The first's worst path is a
+receive valid into a register on the partition's free-running branch (section 11), the
+second's in columns 0 and 3 a receive valid into the feedthrough's clock gate. In
+columns 1 and 2 the worst path of rx(2c+1) to F1 is bit 242 of the data
+(``rx3_data[242]``, ``rx5_data[242]``), whose top-level segment of 330 ps at the slow
+corner is the longest of any bus, at +37.4 and +34.8 ps. The other die-pin segments of
+rx(2c) reach up to 237.3 ps, where the strip buffers carry a north pin's beat across
+the north strip to its partition's pin.
 
 13 Sizing parameter
 ===================

@@ -76,6 +76,11 @@ R34    kenton_hre, after its ECO     sign-off (17)  +16.2      0            +19.
 R34    both levels, flat             flat timing    +16.2      0            +7.7       --        --     --
 R34    kenton_hre, bump trial        IR only (18)   --         --           --         --        --     168,142 die
 R34    kenton_hre, centre straps     IR only (18)   --         --           --         --        --     168,142 die
+R35    kenton_hre, aligned M7 trial  IR only (19)   --         --           --         --        --     168,142 die
+R35    hre_port, same as R34         sign-off (20)  +31.0      0            +5.2       --        0      17,748 die
+R35    kenton_hre, aligned M7 grid   sign-off (20)  +11.5      0            +15.7      0         0      168,142 die
+R35    both levels, flat             flat timing    +11.5      0            +7.7       --        --     --
+R35    both levels, flat again (21)  flat timing    +5.3       0            +7.7       --        --     --
 =====  ============================  =============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -129,3 +134,17 @@ R34    kenton_hre, centre straps     IR only (18)   --         --           --  
      columns 11.27 um either side of each partition's centre, VDD 2.08%, VSS 2.14%; on
      a copy with an M7 strap of each rail over each partition's centre column (for the
      IR check only), 1.67% and 1.77%, and with both 1.32% and 1.43%.
+(19) ``signoff run --only power,ir`` on a copy of R34's routed top whose grid was laid
+     again by pdngen with the M7 straps of ``2d404a9`` (``scripts/ir_trial_regrid.tcl``):
+     VDD 1.70%, VSS 1.75%.
+(20) ``make signoff NUM_CORES=14`` from a clean clone of ``2d404a9``, neither moved on
+     nor continued by hand. Partition ``SIGNOFF PASS``, 28 checks, equal to R34's. The
+     top passed every check, IR drop at full load among them (VDD 1.70%, VSS 1.75%), and
+     failed only on its stale pending row; ``make signoff-top`` again at ``70b8edf``,
+     with the pending list emptied, on the same databases: ``SIGNOFF PASS``, 29 checks.
+     Flat: setup, hold and skew pass in both modes at every corner (skew worst 21.8 ps).
+     Release 1.2.
+(21) ``make flat`` at ``70b8edf`` on R35's sign-off folders, with the parasitics read
+     before the constraints, as sign-off reads them (``c22d24a``): the SDC's reference
+     register is then chosen on extracted clock wires. Every mode and corner passes;
+     the receive valids into the north partitions are the worst setup paths (+5.3 ps).

@@ -25,16 +25,16 @@ kenton_hre,bench_idle_start_ns,8051
 kenton_hre,bench_latency_cycles,10
 kenton_hre,bench_latency_spread_cycles,0
 kenton_hre,bench_line_rate_pct,100
-kenton_hre,cell_area_um2,4004.03
+kenton_hre,cell_area_um2,4105.8
 kenton_hre,core_area_um2,166285
 kenton_hre,die_area_um2,168142
 kenton_hre,excepted_endpoints,38
 kenton_hre,exceptions,5
-kenton_hre,hold_slack_ns,0.019798
+kenton_hre,hold_slack_ns,0.015666
 kenton_hre,max_delays_ns,1
 kenton_hre,period_ns,1
-kenton_hre,power_mw,573.286
-kenton_hre,setup_slack_ns,0.016204
+kenton_hre,power_mw,573.801
+kenton_hre,setup_slack_ns,0.011491
 kenton_hre,synth_cells,14891
 kenton_hre,timed_endpoints,39602
-kenton_hre,wire_length_um,433660
+kenton_hre,wire_length_um,438037

@@ -9,7 +9,7 @@ Eight copies of the hardened partition `hre_port` sit in two rows of four under 
 level `kenton_hre`, which holds the AXI4-Lite slave, table access, per-port counters and
 idle detection.
 
-![Routed top level with all eight partitions after its ECO, run R34](runs/images/kenton_hre_6_final_r34.png)
+![Routed top level with all eight partitions after its ECO, run R35](runs/images/kenton_hre_6_final_r35.png)
 
 The RTL changed after its freeze for four faults at the ports (Kenton-HRE design
 review, rows L1 and L4 to L6). The payload count now follows flits that a port
@@ -17,67 +17,73 @@ discards, the partition clears `tbl_rdata` with its reset, the AXI ready outputs
 before the core domain enters reset (which now comes one `clk` cycle later), and every
 AXI ready and valid output falls with `axi_rst_n`. The limits now take power and static
 IR drop at full load, on the workload's phase with every port at line rate (row L7).
-The top's grid was strengthened for it, and the partition keeps its frozen outline of
-133.224 um.
+The top's grid was strengthened for it, with a pair of M7 straps over each partition's
+centre column, and the partition keeps its frozen outline of 133.224 um.
 
-**The design is not signed off.** In run R34, a `make signoff` from a clean clone of
-`8fdcda5` at 14 threads, neither moved on nor continued by hand (record R34), the
-partition ends `SIGNOFF PASS` with 28 checks, and flat timing passes in both modes at
-every corner (setup +16.2 ps, hold +7.7 ps, partition-to-partition skew worst 16.8 ps
-against 30 ps). The top fails one check, static IR drop at full load: **VDD 2.29% and
-VSS 2.51%** against its share of 2.0%, with 573.3 mW in the block. Its other 28 checks
-pass. The miss stands in `signoff/pending`. A third attempt, M7 straps over each
-partition's centre column, passed the IR check on a copy of R34's top (1.77%) but is
-not yet laid out (Status).
+**The design is signed off: release 1.2, commit `70b8edf`, run R35.** R35 (record R35)
+is a `make signoff` from a clean clone of `2d404a9` at 14 threads, neither moved on nor
+continued by hand. The partition ends `SIGNOFF PASS` with 28 checks, flat timing passes
+in both modes at every corner, the hand-off views read back with `VIEWS PASS`, and
+every final check passes. The top passed every check, static IR drop at full load
+among them (**VDD 1.70% and VSS 1.75%** against its 2.0% share, at 573.8 mW), and
+failed only the pending list's own item: the list still held the IR row, which had
+nothing left under it. Commit `70b8edf` empties the pending list; it changes no input
+of the layout, and beside the pending list only the order in which flat timing and
+the partition's interface report read their inputs (`c22d24a`). At that commit, on
+the same databases, the top's sign-off ended `SIGNOFF PASS` with 29 checks, recorded;
+`make flat` passed every mode and corner again (setup +5.3 ps, hold +7.7 ps,
+partition-to-partition skew worst 21.8 ps against 30 ps); and `signoff run --release`
+ended `SIGNOFF PASS` at both levels (29 and 30 checks).
 
-Release 1.1 is commit `1c3c487` with run R31 (record R31): the released hand-off views
-and the integration notes' timing figures come from it. It is not signed off. In R31
-both levels ended `SIGNOFF PASS`, but flat setup failed by -20.3 ps in mode func at the
-slow corner on the receive valids of the north partitions, which the partition ECO's
-setup recovery on its data inputs mends (trial R32, then R34). R34 wrote views of the
-current RTL (`VIEWS PASS`) but is no release, since its top misses the IR share.
+Release 1.2 is commit `70b8edf` with run R35: the hand-off views, the figures below and
+the integration notes come from it. Later commits change documents, records and one
+trial script outside the build only.
+Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
+supersedes both.
 
 ## Targets and results
 
-The figures below come from run R34, the `make signoff` described above, run to its
-end at commit `8fdcda5`; the top's figures are from the routed top after its ECO. Slow
+The figures below come from run R35, the `make signoff` described above, run to its
+end at commit `2d404a9`, with the top's sign-off run again at `70b8edf`; the top's
+figures are from the routed top after its ECO. The partition's stages repeated R34's
+exactly, so its figures equal R34's. Slow
 corner for setup, fast corner for hold, 5% derates and the specification's
 uncertainty. Power and IR drop are taken at full load. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition, setup | 1.0 GHz | +31.0 ps worst slack, modes func and shift | R34 (partition run) |
-| Hold, partition | >= 0 | +5.2 ps fast, +14.0 ps typical, +14.9 ps slow | R34 (partition run) |
-| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R34 |
-| Static IR drop, partition, full load | 1.0% | 0.63% (4.4 mV) at 69.0 mW, fed over its M6 pins | R34 (partition run) |
-| Core clock, top, setup | 1.0 GHz | +16.2 ps (mode func; shift +86.2 ps) | R34 (top after its ECO) |
-| Hold, top | >= 0 | +29.6, +30.1 and +19.8 ps at the slow, typical and fast corners | R34 (top after its ECO) |
-| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R34 |
-| Port skew and clock slew, top | 50 ps, 60 ps | port skew 23.7 ps, clock slew 52.7 ps | R34 |
-| Full sign-off run, top | SIGNOFF PASS | **SIGNOFF FAIL on `ir` alone**, 28 checks passed, recorded | R34 |
-| Static IR drop, top, bump model, full load | 2.0% (3% with the partition's share) | **VDD 2.29%, VSS 2.51% (17.5 mV)**, with 573.3 mW in the block | R34 |
-| DRC, top | 0 markers | 0 markers | R34 |
-| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R34 |
-| Flat timing across both levels | met | met in every mode at every corner: mode func setup +16.2 ps slow, +188.6 ps typical, +239.2 ps fast; hold +22.5, +15.3 and +7.7 ps; partition-to-partition skew worst 16.8 ps slow, 17.0 ps typical, -18.8 ps fast (bar 30 ps); mode shift setup +86.3 ps slow | R34, flat timing of all six runs |
-| Line rate, sustained workload | 100% | 100% | bench run `workload`, R34 |
-| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R34 |
-| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R34 |
-| Partition utilization | 47% | 46.97% at the floorplan (51.61% routed) | `make utilization`, R34 |
-| SLVT share | at most 32% | 16.3% in the partition, 6.0% in the top's own cells, 15.2% over the whole design | `make slvt`, R34 |
-| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R34 |
-| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R34 |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R34 (partition run) |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3% and 95% (survivors 21, 30, 98) | R34 (top run) |
-| Coverage, lines and branches | 90% | partition 99.6% and 98.9%, top 99.8% and 98.7% | R34 |
-| Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R34 and CI |
-| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R34 |
-| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.08% (15.8 of 311.5 mW), routed partitions and top with extracted wires | `make power`, R34 |
+| Core clock, partition, setup | 1.0 GHz | +31.0 ps worst slack, modes func and shift | R35 (partition run) |
+| Hold, partition | >= 0 | +5.2 ps fast, +14.0 ps typical, +14.9 ps slow | R35 (partition run) |
+| Full sign-off run, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded | R35 |
+| Static IR drop, partition, full load | 1.0% | 0.63% (4.4 mV) at 69.0 mW, fed over its M6 pins | R35 (partition run) |
+| Core clock, top, setup | 1.0 GHz | +11.5 ps (mode func; shift +81.6 ps) | R35 (top after its ECO) |
+| Hold, top | >= 0 | +25.5, +28.9 and +15.7 ps at the slow, typical and fast corners | R35 (top after its ECO) |
+| Electrical, top | slew 0.32 ns, capacitance | 0 pins over the slew or capacitance limit; the control inputs of every partition within their 60 ps view limit | R35 |
+| Port skew and clock slew, top | 50 ps, 60 ps | port skew 23.1 ps, clock slew 46.4 ps | R35 |
+| Full sign-off run, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, recorded | R35, at `70b8edf` |
+| Static IR drop, top, bump model, full load | 2.0% (3% with the partition's share) | VDD 1.70% (11.9 mV), VSS 1.75% (12.3 mV), with 573.8 mW in the block | R35 |
+| DRC, top | 0 markers | 0 markers | R35 |
+| Top wires in the column channels | none | 0 in each of the six channels; the crossings run on M7 over the partitions or in the east column | `make channel-wires`, R35 |
+| Flat timing across both levels | met | met in every mode at every corner: mode func setup +5.3 ps slow, +193.9 ps typical, +247.5 ps fast; hold +22.5, +15.3 and +7.7 ps; partition-to-partition skew worst 21.8 ps slow, 18.8 ps typical, -20.2 ps fast (bar 30 ps); mode shift setup +80.3 ps slow | R35, `make flat` at `70b8edf` on its sign-off folders |
+| Line rate, sustained workload | 100% | 100% | bench run `workload`, R35 |
+| Latency, north-edge beat to south-edge beat | at most 13 cycles | 10 cycles on every port | bench run `workload`, `make latency`, R35 |
+| Latency spread over ports | 0 | 0 | bench run `workload`, `make latency`, R35 |
+| Partition utilization | 47% | 46.97% at the floorplan (51.61% routed) | `make utilization`, R35 |
+| SLVT share | at most 32% | 16.3% in the partition, 5.8% in the top's own cells, 15.1% over the whole design | `make slvt`, R35 |
+| Channels between partitions | at most 12 um | 2.04 um between columns, 11.976 um between rows | `make channels`, R35 |
+| Die area, goal | partition 17,749 um2, top 168,143 um2 | 17,748.6 and 168,142 um2 (564.084 x 298.080 um, aspect 1.89) | sign-off goals, R35 |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7% and 85% (survivors 18, 98, 101, 108) | R35 (partition run) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 93.3% and 95% (survivors 21, 30, 98) | R35 (top run) |
+| Coverage, lines and branches | 90% | partition 99.6% and 98.9%, top 99.8% and 98.7% | R35 |
+| Four-state simulation: no control output unknown after reset | none | none | `make fourstate`, R35 and CI |
+| Scan shift, every chain | 4 chains of about 1,400 per partition, top's no longer | all 35 chains shifted through the routed top with the routed partition in every instance, 0 errors | `make scan-shift-top`, R35 |
+| Idle-to-full standard-cell power ratio, workload phases, typical corner | at most 15% | 5.07% (15.8 of 312.0 mW), routed partitions and top with extracted wires | `make power`, R35 |
 
 The partition's interface budgets with their measured slack, alone and in flat
 timing, are in section 11 of the specification, and the bus plan's measured delays in
-its section 12, both from R34 (`make flat-interfaces` and `make port-interfaces` on its
-sign-off folders after the target, and the bus table printed by `scripts/bus_table.py`
+its section 12, both from R35 (`make flat-interfaces` and `make port-interfaces` at
+`70b8edf` on its sign-off folders after the target, and the bus table printed by `scripts/bus_table.py`
 from those logs).
 
 ## Status
@@ -99,8 +105,8 @@ Closed:
   specification; the AXI, table and reset tests pass unchanged with the row stages.
 - Full-size RTL of both levels at HEADER_LANES = 2.
 - Partition routed, filled, written to GDS, hold and slew ECO and views; its whole
-  sign-off run ends `SIGNOFF PASS` (R14, R18, R21, R24, R26, R29 and R31, and R34 with
-  the mended RTL and power and IR at full load). Its ECO
+  sign-off run ends `SIGNOFF PASS` (R14, R18, R21, R24, R26, R29 and R31, and R34 and
+  R35 with the mended RTL and power and IR at full load). Its ECO
   trims the clock on the buses' register pairs, repairs hold at the slow and fast
   corners and routes every signal net anew from the stored guides, with 0 violations
   and no routing marker at sign-off (R29, R31).
@@ -112,67 +118,72 @@ Closed:
   the partitions' tree split in the east column, with no clock wire in a column
   channel; the constant route bit tied in the top; the partition's gated branches
   delayed ahead of their clock gates, so that the top meets hold (R27 onwards).
-- Top: whole sign-off run `SIGNOFF PASS` after its ECO (R29, R31; in R34 every check
-  but the IR drop at full load), with setup, hold at
-  every corner, slew, capacitance, port skew, clock slew, IR drop, DRC and LVS; its ECO
-  trims the eight partition clock pins by Vt swaps (R31: 18.5 to 9.9 ps).
+- Top: whole sign-off run `SIGNOFF PASS` after its ECO (R29, R31, and R35 with power
+  and IR at full load), with setup, hold at every corner, slew, capacitance, port
+  skew, clock slew, IR drop, DRC and LVS; its ECO trims the eight partition clock pins
+  by Vt swaps (R35: 15.1 to 7.9 ps at the slow corner).
+- Top's static IR drop at full load (record R35): the check feeds each partition's
+  current at the centre of its M6 supply pins, so the M7 straps stand 5.636 um apart
+  for each rail, a 24th of the partitions' pitch, with a VSS and a VDD strap 0.4 um
+  either side of every partition's centre column. R34's grid, M7 every 6.4 um, dropped
+  2.29% (VDD) and 2.51% (VSS); R35's drops 1.70% and 1.75%. Three trial scripts that
+  served the attempts on R34's routed top stay in the tree, outside the build and CI,
+  each for the IR check only: `scripts/ir_trial_bumps.py` (a bump plan beside each
+  partition's centre) and `scripts/ir_trial_centre_straps.tcl` (centre straps added to
+  a copy of a routed top) run at `57ca29c` (record R34, section 4), and
+  `scripts/ir_trial_regrid.tcl` (the grid script laid again on a copy of a routed top)
+  runs at `2d404a9` and later (record R35, section 3).
 - Flat timing of both levels met in every mode at every corner, setup, hold and
-  partition-to-partition skew (R34, worst skew 16.8 ps against 30 ps). The receive
+  partition-to-partition skew (R35, worst skew 21.8 ps against 30 ps, setup +5.3 ps). The receive
   valids' setup miss of R31 (-20.3 ps) closed with the partition ECO's setup recovery
-  on its data inputs' delay cells (trial R32, then R34: +16.2 ps slow).
+  on its data inputs' delay cells (trial R32, then R34 and R35).
+- Flat timing and `make port-interfaces` read the parasitics before the constraints,
+  as sign-off does (`c22d24a`). The SDC takes the register nearest the clock's mean
+  arrival as the reference of its port budgets, and read first it chose that register
+  on unextracted clock wires: on R34's folders the partition's feedthrough inputs then
+  read +2.6 ps of hold at the fast corner against sign-off's +5.2 ps, and now +5.3 ps.
 - `make signoff` from a clean checkout at one commit runs to its end, neither moved on
   nor continued by hand (R26, release 1.0 at `3773a92`; R31, release 1.1 at
-  `1c3c487`; R34 at `8fdcda5`).
+  `1c3c487`; R34 at `8fdcda5`; R35 at `2d404a9`, release 1.2 at `70b8edf`).
 - Hand-off views of both levels (`make views`, in `make signoff`), read back in
-  OpenROAD at every mode and corner (`VIEWS PASS` on R31's and R34's databases).
+  OpenROAD at every mode and corner (`VIEWS PASS` on R31's, R34's and R35's databases).
 - Project checks for SLVT share, utilization, channels, top wires in the column
   channels, latency, flat timing with partition-to-partition skew at three corners,
   interface slack by group and bus, the power ratio and the partition's table pins
   across core resets, each shown failing on a bad input.
 
 Open:
-- Static IR drop of the top at full load (share 2.0%): VDD 2.29%, VSS 2.51% in R34,
-  row `kenton_hre:ir` of `signoff/pending`. The check places each partition's 99 mA
-  at the centre points of its M6 supply pins, so most of it enters the top's grid
-  through the M7 straps beside each partition's centre column and crosses M8 and M9
-  (0.401 ohm/sq in the kit) to the bumps (record R34, section 4). Attempt 1 (R34):
-  M7 straps every 6.4 um for each rail, M8 and M9 at 2.0 um every 6.4 um; scaled from
-  R31's 1.48% at 174.4 mW, the old grid would have dropped at least 4.7%. Attempt 2,
-  on R34's routed top with a trial bump plan (`scripts/ir_trial_bumps.py`, not the
-  committed plan): bump columns 11.27 um either side of each partition's centre, VDD
-  2.08%, VSS 2.14%. Attempt 3, on a copy of R34's routed top
-  (`scripts/ir_trial_centre_straps.tcl`): an M7 strap of each rail over each
-  partition's centre column, VDD 1.67%, VSS 1.77%, and with attempt 2's bumps 1.32% and
-  1.43%. Those straps were added for the IR check only and are not legal against the
-  top's M7 wires and spacing, so attempt 3 is not yet in `flow/scripts/top_pdn.tcl` or
-  in any layout. The partition's own drop at full load is 0.63% (R34).
-- The partition's hold margin at the fast corner is +5.2 ps in R34 (`ft_in[201]` into
-  its feedthrough register), under the +5.5 ps that the closure plan keeps, as in R31
-  (+4.9 ps). The ECO repairs every endpoint under 8 ps on sign-off's parasitics, then
-  routes every signal net anew, and does not time its endpoints again after routing.
+- The partition's hold margin at the fast corner is +5.2 ps in R34 and R35 (`ft_in[201]`
+  into its feedthrough register), under the +5.5 ps that the closure plan keeps, as in
+  R31 (+4.9 ps). The ECO repairs every endpoint under 8 ps on sign-off's parasitics,
+  then routes every signal net anew, and does not time its endpoints again after
+  routing. Flat hold is +7.7 ps at the fast corner (R35).
+- Thin setup margins at the slow corner in R35: flat timing +5.3 ps on the receive
+  valids of the north partitions (`rx2_valid` into `u_port2`'s flit edge register),
+  and the top alone +11.5 ps (R34 +16.2 ps) on a table write-data path from a row stage
+  to a station, which its ECO read at +0.11 ps before the clock trim's four swaps.
 - The top's ECO: its Vt swaps can break hold, which sends the stage to its hold repair
   and a full reroute; it then closes. In R34 the clock trim's two swaps left -2.32 ps of
   hold at the slow corner, and 30 hold buffers with every signal net routed again
-  (37 minutes) gave +19.8 ps at sign-off.
-- The integration notes give R34's power and IR figures, but their timing and view
-  figures are still release 1.1's (R31), of the RTL before the port repairs, and one
-  figure is R26's: the Liberty views written with and without the SDC's derates,
-  compared on R26's database only.
-- `make port-interfaces` reads the partition's hold on the receive and feedthrough
-  inputs at +3.8 and +2.6 ps at the fast corner (R34), below the +5.2 ps of the
-  partition's sign-off; the difference has not been traced.
+  (37 minutes) gave +19.8 ps at sign-off. In R35 the trim left hold met and changed no
+  wire.
+- One figure of the integration notes is R26's: the Liberty views written with and
+  without the SDC's derates, compared on R26's database only.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
   `tbl_err`) is equivalent at the die pins: `tbl_err` differs only in a reset cycle in
   which `tbl_ack` is 0, it passes the station and the row stage beside `tbl_ack` with the
   same reset, and the table master reads it only as `tbl_ack & tbl_err` of the same
-  partition. Top (R34): 30 (bit 42 of a counter's snapshot stuck at 0) needs 2^42
-  events; 21 (the reset term of a partition's `rewrite_valid` stuck off, drawn from the
-  partition's RTL that the top's bench runs) is hidden by the reset of `lookup_valid`,
-  which feeds it, as reasoned from the RTL and not proved; 98 (the master's broadcast
-  enable inverted) is equivalent at the pins, because the access fields are held
-  stable from before an access starts to its end.
+  partition. Top (R35, as in R34): 30 (bit 42 of a counter's snapshot stuck at 0) needs
+  2^42 events; 21 (the reset term of a partition's `rewrite_valid` stuck off, drawn from
+  the partition's RTL that the top's bench runs) is hidden, as reasoned from the RTL and
+  not proved: the mutant differs only in the first cycle of a core reset, in the cycle
+  after it; the partition's reset lasts at least two cycles, so `hre_crc` clears its
+  valid from it, its data registers load a beat that no valid ever reads, and the
+  root clock gate that `rewrite_valid` also feeds is held open by the reset itself.
+  98 (the master's broadcast enable inverted) is equivalent at the pins, because the
+  access fields are held stable from before an access starts to its end.
 
 ## Tools
 
