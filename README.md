@@ -37,9 +37,8 @@ ended `SIGNOFF PASS` at both levels (29 and 30 checks).
 
 Release 1.2 is commit `70b8edf` with run R35: the hand-off views, the figures below and
 the integration notes come from it. Later commits change documents, records and one
-trial script outside the build only.
-Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
-supersedes both.
+trial script outside the build only. Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`,
+R31) were not signed off, and 1.2 supersedes both.
 
 ## Targets and results
 
