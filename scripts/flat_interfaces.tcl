@@ -48,10 +48,13 @@ proc die_ports {patterns} {
     return $ports
 }
 
-# Points of the worst path's data part: {pin time} pairs, from the report
+# Points of the worst path's data part: {pin time} pairs, from the report.
+# Cell input pins are listed too, so that the segment ends at the first pin
+# inside the receiving partition, before its first cell, and not at that
+# cell's output (a hold delay cell there once added 230 ps to a segment).
 proc path_points {arguments} {
     set text ""
-    with_output_to_variable text [list report_checks {*}$arguments -format full -digits 1]
+    with_output_to_variable text [list report_checks {*}$arguments -format full -fields {input_pins} -digits 1]
     set points {}
     foreach line [split $text \n] {
         if {[string match "*data arrival time*" $line]} {
@@ -64,8 +67,9 @@ proc path_points {arguments} {
     return $points
 }
 
-# Delay from the last point of the sender to the first point of the
-# receiver after it; a die port is named by the empty prefix
+# Delay from the last point of the sender (its last cell's output) to the
+# first point of the receiver after it (its first cell's input); a die port
+# is named by the empty prefix
 proc segment_delay {points send receive} {
     set sent ""
     set index 0
