@@ -927,20 +927,20 @@ The delays measured in run R35 are given in the following table, which
 (flat timing of all nine netlists with their parasitics in mode func), run on the
 sign-off folders after the top's ECO. For each bus and column the table takes the
 worst setup path at the slow corner, and the segment is its top-level part, from the
-pin that leaves the sending partition, station or die pin to the pin that enters the
-receiving one. The segment range covers the four columns, and each slack is the worst
+output of the sending partition's or station's last cell, or the die pin, to the input
+of the receiving partition's or station's first cell, or the die pin. The segment range covers the four columns, and each slack is the worst
 of the four, with hold at the fast corner.
 
 =============================  ====================  ===========  ==========
 Bus                            Segment, slow corner  Setup, slow  Hold, fast
 =============================  ====================  ===========  ==========
-rx(2c), die pin to u_port(2c)  190.3 to 237.3 ps     +5.3 ps      +41.3 ps
-rx(2c+1), die pin to F1        144.2 to 330.2 ps     +34.1 ps     +33.7 ps
-rx(2c+1), F1 to u_port(2c+1)   165.4 to 270.1 ps     +395.1 ps    +30.9 ps
-core(2c), u_port(2c) to F1     99.5 to 106.4 ps      +317.4 ps    +34.6 ps
+rx(2c), die pin to u_port(2c)  107.2 to 160.7 ps     +5.3 ps      +41.3 ps
+rx(2c+1), die pin to F1        86.3 to 100.4 ps      +34.1 ps     +33.7 ps
+rx(2c+1), F1 to u_port(2c+1)   20.5 to 62.4 ps       +395.1 ps    +30.9 ps
+core(2c), u_port(2c) to F1     35.8 to 41.2 ps       +317.4 ps    +34.6 ps
 core(2c), F1 to die pin        64.1 to 64.8 ps       +89.4 ps     +63.9 ps
 core(2c+1) to die pin          64.0 to 89.7 ps       +147.4 ps    +61.8 ps
-table access, station to pins  150.8 to 167.8 ps     +383.1 ps    +43.8 ps
+table access, station to pins  27.1 to 58.5 ps       +383.1 ps    +43.8 ps
 read data, pins to station     33.5 to 41.9 ps       +590.9 ps    +45.0 ps
 events, pins to registers      46.5 to 66.5 ps       +565.3 ps    +65.4 ps
 =============================  ====================  ===========  ==========
@@ -948,12 +948,11 @@ events, pins to registers      46.5 to 66.5 ps       +565.3 ps    +65.4 ps
 Every bus meets setup and hold. The tightest are the two receive buses of the north
 partitions, +5.3 ps into u_port(2c) and +34.1 ps into F1. The first's worst path is a
 receive valid into a register on the partition's free-running branch (section 11), the
-second's in columns 0 and 3 a receive valid into the feedthrough's clock gate. In
-columns 1 and 2 the worst path of rx(2c+1) to F1 is bit 242 of the data
-(``rx3_data[242]``, ``rx5_data[242]``), whose top-level segment of 330 ps at the slow
-corner is the longest of any bus, at +37.4 and +34.8 ps. The other die-pin segments of
-rx(2c) reach up to 237.3 ps, where the strip buffers carry a north pin's beat across
-the north strip to its partition's pin.
+second's in columns 0 and 3 a receive valid into the feedthrough's clock gate, and in
+columns 1 and 2 bit 242 of the data (``rx3_data[242]``, ``rx5_data[242]``), which
+passes a hold delay cell of about 230 ps inside the partition. The longest segment is
+that of rx(2c), up to 160.7 ps at the slow corner, where the strip buffers carry a
+north pin's beat across the north strip to its partition's pin.
 
 13 Sizing parameter
 ===================

@@ -151,16 +151,26 @@ must.
 ============
 
 ``make flat-interfaces port-interfaces`` ran at ``70b8edf`` after the flat runs, 13:50
-to 13:54, on the same folders. The groups' and buses' slacks are in the specification,
-sections 11 and 12, and the bus table was printed by ``scripts/bus_table.py`` from those
-logs. Every group and bus passes in flat timing; the tightest is the receive group at
-+5.3 ps for setup. The partition alone now reads hold at the fast corner of +6.5 ps on
-the receive inputs and +5.3 ps on the feedthrough inputs (R34, with the constraints
-read first: +3.8 and +2.6 ps), against +5.2 ps in its sign-off; the 0.1 ps left is not
-traced. In columns 1 and 2 the worst setup path of the odd ports' receive bus into F1
-is data bit 242 (``rx3_data[242]``, ``rx5_data[242]``), whose top-level segment takes
-330 ps at the slow corner against about 145 ps for the other columns' worst paths; it
-keeps +37.4 and +34.8 ps, and its route was not read.
+to 13:54, on the same folders. Every group and bus passes in flat timing; the tightest
+is the receive group at +5.3 ps for setup. The partition alone now reads hold at the
+fast corner of +6.5 ps on the receive inputs and +5.3 ps on the feedthrough inputs
+(R34, with the constraints read first: +3.8 and +2.6 ps), against +5.2 ps in its
+sign-off; the 0.1 ps left is not traced.
+
+That run put the segment of the odd ports' receive bus into F1 at 330 ps in columns 1
+and 2, against about 145 ps in the others. The worst paths there are data bit 242
+(``rx3_data[242]``, ``rx5_data[242]``): the die pin's input buffer drives 12 um of wire
+into the partition, whose first cell on that input is a hold delay cell of 230 ps
+(``hold9780``, read in a flat report of the path). The report ended each segment at the
+output of the receiver's first cell, not at its input as the specification's bus
+table says, so every segment into a partition or station carried that cell.
+``scripts/flat_interfaces.tcl`` now lists the cells' input pins in its path reports
+and ends the segment at the first input inside the receiver (``d1ca4c2``). ``make flat-interfaces``
+ran again with it on the same folders, 14:38 to 14:42: every slack is unchanged, and
+the segments into a partition or station are about 60 to 230 ps shorter (into F1 from the
+die pin 86.3 to 100.4 ps). The groups' and buses' figures in the specification,
+sections 11 and 12, come from this second run, and the bus table was printed by
+``scripts/bus_table.py`` from its logs.
 
 A release sign-off, ``signoff run --release`` of each level at ``70b8edf`` with its own
 ``--out``, ended ``SIGNOFF PASS`` at both levels: the partition with 29 checks (13:45

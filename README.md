@@ -36,9 +36,11 @@ partition-to-partition skew worst 21.8 ps against 30 ps); and `signoff run --rel
 ended `SIGNOFF PASS` at both levels (29 and 30 checks).
 
 Release 1.2 is commit `70b8edf` with run R35: the hand-off views, the figures below and
-the integration notes come from it. Later commits change documents, records and one
-trial script outside the build only. Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`,
-R31) were not signed off, and 1.2 supersedes both.
+the integration notes come from it. Later commits change documents and records, add
+one trial script outside the build, and end the flat interface report's bus segments
+at the receiver's first cell input (`make flat-interfaces`, outside `make signoff`).
+Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
+supersedes both.
 
 ## Targets and results
 
@@ -81,9 +83,9 @@ typical-only views are estimates.
 
 The partition's interface budgets with their measured slack, alone and in flat
 timing, are in section 11 of the specification, and the bus plan's measured delays in
-its section 12, both from R35 (`make flat-interfaces` and `make port-interfaces` at
-`70b8edf` on its sign-off folders after the target, and the bus table printed by `scripts/bus_table.py`
-from those logs).
+its section 12, both from R35 (`make flat-interfaces` at `d1ca4c2` and `make
+port-interfaces` at `70b8edf`, on its sign-off folders after the target, and the bus
+table printed by `scripts/bus_table.py` from those logs).
 
 ## Status
 
