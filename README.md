@@ -135,9 +135,9 @@ Closed:
   `scripts/ir_trial_regrid.tcl` (the grid script laid again on a copy of a routed top)
   runs at `2d404a9` and later (record R35, section 3).
 - Flat timing of both levels met in every mode at every corner, setup, hold and
-  partition-to-partition skew (R35, worst skew 21.8 ps against 30 ps, setup +5.3 ps). The receive
-  valids' setup miss of R31 (-20.3 ps) closed with the partition ECO's setup recovery
-  on its data inputs' delay cells (trial R32, then R34 and R35).
+  partition-to-partition skew (R35: setup +5.3 ps, worst skew 21.8 ps against 30 ps).
+  The receive valids' setup miss of R31 (-20.3 ps) closed with the partition ECO's
+  setup recovery on its data inputs' delay cells (trial R32, then R34 and R35).
 - Flat timing and `make port-interfaces` read the parasitics before the constraints,
   as sign-off does (`c22d24a`). The SDC takes the register nearest the clock's mean
   arrival as the reference of its port budgets, and read first it chose that register
@@ -179,10 +179,10 @@ Open:
   partition. Top (R35, as in R34): 30 (bit 42 of a counter's snapshot stuck at 0) needs
   2^42 events; 21 (the reset term of a partition's `rewrite_valid` stuck off, drawn from
   the partition's RTL that the top's bench runs) is hidden, as reasoned from the RTL and
-  not proved: the mutant differs only in the first cycle of a core reset, in the cycle
-  after it; the partition's reset lasts at least two cycles, so `hre_crc` clears its
-  valid from it, its data registers load a beat that no valid ever reads, and the
-  root clock gate that `rewrite_valid` also feeds is held open by the reset itself.
+  not proved: the mutant's `rewrite_valid` differs only in the cycle after the first
+  cycle of a partition reset, and that reset lasts at least two cycles, so `hre_crc`
+  clears its own valid, its data registers load a beat that no valid ever reads, and
+  the root clock gate that `rewrite_valid` also feeds is held open by the reset itself.
   98 (the master's broadcast enable inverted) is equivalent at the pins, because the
   access fields are held stable from before an access starts to its end.
 
