@@ -208,29 +208,15 @@ Release 1.1's views (R31) gave the top's ``clk`` 690.5 to 811.5 ps at the slow c
 5 Resets
 ========
 
-Both reset pins are asynchronous and active low, and may be asserted in any cycle. A
-reset pin must stay low for at least two cycles of its own clock. Each is synchronized
-in its own domain, and the synchronized reset stays asserted for at least 4 ``clk``
-cycles (core) or 2 ``aclk`` cycles (AXI) after the synchronizer sees the pin released
-(Kenton-HRE specification, section 8.2). Either reset can be asserted alone, in the
-middle of traffic, and the outcome is given in the following table. The full rules are
-in the Kenton-HRE interface specification, section 11.
+Both reset pins, ``rst_n`` (core, ``clk``) and ``axi_rst_n`` (AXI4-Lite, ``aclk``), are
+asynchronous and active low, and each is synchronized in its own domain (Kenton-HRE
+specification, section 8.2). Either can be asserted alone, in any cycle and in the
+middle of traffic. Their minimum width and what each does at the data ports, the
+AXI4-Lite outputs and the registers are given in the Kenton-HRE interface
+specification, section 11, and are not repeated here.
 
-=============  =======================================  ======================================
-Item           ``rst_n`` alone                          ``axi_rst_n`` alone
-=============  =======================================  ======================================
-data ports     ``coreN_valid`` is 0 from at most 6      traffic carries on
-               ``clk`` cycles after ``rst_n`` falls,
-               and receive beats are ignored
-AXI4-Lite      ready outputs 0, an accepted transfer    every ready and valid output 0, a
-               answered with SLVERR                     waiting response lost
-registers      CONTROL, counters and snapshot           STATUS, ACCESS_LIMIT and IDLE_CYCLES
-               cleared, every port disabled             take their reset values
-tables         kept                                     kept
-=============  =======================================  ======================================
-
-Software fills a port's tables before it enables the port, because the SRAM contents
-are never reset.
+Neither reset clears the table SRAMs, so software fills a port's tables before it
+enables the port.
 
 6 Scan
 ======

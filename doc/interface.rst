@@ -134,8 +134,10 @@ flit whose start beat is captured while the port is disabled is discarded whole.
 with ``rxN_start`` = 0 is discarded after a core reset, after a discarded beat and after
 the fourth beat of a flit, until the next start beat. The port's payload count follows
 every flit whose start beat the port captures, forwarded or discarded, and is zero after
-a core reset and after a beat outside a flit. After a core reset it is right from the
-second flit whose start beat the port captures.
+a core reset and after a beat outside a flit. After a core reset the port cannot know
+the payload that the link still owes for a data header sent before it, so slots of the
+following flits can be parsed wrongly, as headers or as payload, until the count is back
+in step with the link's stream.
 
 The link layer never raises ``rxN_start`` on beats 1 to 3. If it does, the output of
 that port is undefined until after its next discarded beat or core reset.

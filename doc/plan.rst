@@ -112,8 +112,10 @@ counted in slot order across beats and flits, so slot 14 is followed by slot 0 o
 next flit. A payload slot is never parsed, whatever its code bits hold, and a data
 header code in a payload slot is payload. The count belongs to the port and follows
 every flit whose start beat the port captures, forwarded or discarded. It is zero after
-a core reset and after a beat outside a flit, and after a core reset it is right from
-the second captured flit (Kenton-HRE interface specification, section 4). A data header that overruns is still followed by its four payload slots.
+a core reset and after a beat outside a flit. Payload that the link still owes across a
+core reset is therefore parsed, and the parse can stay out of step with the link's
+stream for more than one flit (Kenton-HRE interface specification, section 4). A data
+header that overruns is still followed by its four payload slots.
 
 3 Function
 ==========
