@@ -237,6 +237,8 @@ signoff: port-views
 	wait $$views || status=1; \
 	cat $(SIGNOFF_VIEWS_LOG); \
 	$(MAKE) --no-print-directory views-case || status=1; \
+	$(MAKE) --no-print-directory views-derates || status=1; \
+	$(MAKE) --no-print-directory views-derates-case || status=1; \
 	exit $$status
 
 .PHONY: final-checks

@@ -94,6 +94,40 @@ views-top:
 	tclsh $(CURDIR)/scripts/views_lef.tcl $(VIEWS_TOP_ABSTRACT)/kenton_hre.lef $(VIEWS_TOP)/kenton_hre.lef
 
 # ----------------------------------------------------------------------
+# Derates in the top's views
+# ----------------------------------------------------------------------
+
+VIEWS_DERATES_WORK      = $(CURDIR)/build/views_derates
+VIEWS_DERATES_REFERENCE ?= $(VIEWS_TOP_ABSTRACT)/kenton_hre_slow.lib
+
+.PHONY: views-derates views-derates-case
+
+# The top's slow view written again without the SDC's derates, from the
+# database and parasitics of views-top, must equal the flow's own slow view
+# byte for byte. Run after make views.
+views-derates:
+	rm -rf $(VIEWS_DERATES_WORK)
+	mkdir -p $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base
+	cp $(VIEWS_TOP_ABSTRACT)/6_final.odb $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base/
+	cp $(VIEWS_TOP)/kenton_hre_slow.spef $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base/6_final.spef
+	grep -q '^set_timing_derate' $(VIEWS_TOP_ABSTRACT)/6_final.sdc
+	grep -v '^set_timing_derate' $(VIEWS_TOP_ABSTRACT)/6_final.sdc \
+	    > $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base/6_final.sdc
+	$(VIEWS_TOP_FLOW) WORK_HOME=$(VIEWS_DERATES_WORK) CORNERS=slow do-generate_abstract \
+	    > $(VIEWS_DERATES_WORK)/abstract.log 2>&1
+	if cmp -s $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base/kenton_hre_slow.lib $(VIEWS_DERATES_REFERENCE); then \
+	    echo "VIEWS DERATES SAME: the slow view without derates equals $(VIEWS_DERATES_REFERENCE)"; \
+	else \
+	    echo "VIEWS DERATES DIFFER: $$(diff $(VIEWS_DERATES_WORK)/results/asap7/kenton_hre/base/kenton_hre_slow.lib \
+	        $(VIEWS_DERATES_REFERENCE) | grep -c '^[<>]') lines differ from $(VIEWS_DERATES_REFERENCE)"; \
+	    exit 1; \
+	fi
+
+# The comparison must reject the fast view as the reference
+views-derates-case:
+	! $(MAKE) --no-print-directory views-derates VIEWS_DERATES_REFERENCE=$(VIEWS_TOP_ABSTRACT)/kenton_hre_fast.lib
+
+# ----------------------------------------------------------------------
 # Read-back
 # ----------------------------------------------------------------------
 
