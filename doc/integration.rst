@@ -361,9 +361,9 @@ The following points limit what the views show.
   column channel where no repeater stands; flat timing reads them at their own
   transitions. On R23's top, a 197 ps transition at a partition's ``rst_n`` doubled the
   delay of the delay cell behind the pin, which only flat timing showed.
-* The Liberty views carry no on-chip variation. Writing the top's slow view with and
-  without the SDC's derates gave the same figures on R26's database, and this was not
-  measured again on a later one. The chip's derates apply to the block's arcs.
+* The Liberty views carry no on-chip variation. The top's slow view written without the
+  SDC's derates equals the view written with them, byte for byte (``make views-derates``
+  at ``ece27ff`` on R35's databases). The chip's derates apply to the block's arcs.
 * The flow's timing model step takes the maximum clock tree path of ``clk`` from the
   network delay of the latest sink, a partition's clock pin, and leaves out the
   partition's internal latency. In R35 the step's own views gave 468.0 to 484.5 ps at

@@ -177,7 +177,23 @@ A release sign-off, ``signoff run --release`` of each level at ``70b8edf`` with 
 to 13:53), ``record`` among them, and the top with 30 (13:57 to 14:24), with the same
 figures as the recorded runs.
 
-6 Not checked
+6 Derates in the top's views
+============================
+
+The integration notes' statement that the Liberty views carry no on-chip variation
+rested on R26's database. ``make views-derates`` (``ece27ff``) ran on R35's folders on
+2026-12-25: it wrote the top's slow view again from the routed top and its slow
+parasitics with every ``set_timing_derate`` line taken out of the SDC, and compared it
+with the flow's own slow view of R35.
+
+::
+
+    VIEWS DERATES SAME: the slow view without derates equals .../kenton_hre_abstract/results/asap7/kenton_hre/base/kenton_hre_slow.lib
+
+Its case, with the fast view as the reference, ended ``VIEWS DERATES DIFFER: 78486
+lines differ`` and failed, as it must.
+
+7 Not checked
 =============
 
 The top's picture does not show the M7 straps. Their positions were read from R35's

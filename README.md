@@ -37,8 +37,10 @@ ended `SIGNOFF PASS` at both levels (29 and 30 checks).
 
 Release 1.2 is commit `70b8edf` with run R35: the hand-off views, the figures below and
 the integration notes come from it. Later commits change documents and records, add
-one trial script outside the build, and end the flat interface report's bus segments
-at the receiver's first cell input (`make flat-interfaces`, outside `make signoff`).
+one trial script outside the build, end the flat interface report's bus segments
+at the receiver's first cell input (`make flat-interfaces`, outside `make signoff`),
+and add `make views-derates` to `make signoff` after the views (`ece27ff`). On R35's
+databases it ended `VIEWS DERATES SAME` and its case failed as it must.
 Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
 supersedes both.
 
@@ -168,8 +170,6 @@ Open:
   hold at the slow corner, and 30 hold buffers with every signal net routed again
   (37 minutes) gave +19.8 ps at sign-off. In R35 the trim left hold met and changed no
   wire.
-- One figure of the integration notes is R26's: the Liberty views written with and
-  without the SDC's derates, compared on R26's database only.
 - Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
   follow them or show only with a reset pulse shorter than the specification's two
   cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
@@ -210,6 +210,7 @@ KLayout and Python 3.
 | `make flat` | Flat timing of all nine netlists with their SPEFs in sta, every mode at the slow, typical and fast corners, with skew at partition-to-partition paths |
 | `make flat-interfaces`, `make port-interfaces`, `make interfaces-case` | Worst slack of each partition interface group and each bus of the bus plan with its top-level delay, in flat timing and in the partition alone, on the sign-off folders on hand (outside `make signoff`); the case must fail on a group that names no pin and on a missing sign-off folder |
 | `make views`, `make views-case` | Hand-off views of both levels from their final databases in `build/views` (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode), read back in OpenROAD at every mode and corner; the case must fail on a top LEF without one pin |
+| `make views-derates`, `make views-derates-case` | The top's slow view written again without the SDC's derates, from the database and slow parasitics of `make views`, compared byte for byte with the flow's own slow view (in `make signoff`, after `make views`); the case must fail with the fast view as the reference |
 | `make power`, `make power-case` | Idle-to-full standard-cell power from the workload's two phases, replayed on the netlists of both levels at the typical corner (about 30 minutes, outside the test command) |
 
 `build/` holds every result and is never committed.
