@@ -263,6 +263,27 @@ function-port:
 function-top:
 	signoff run signoff/kenton_hre.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
 
+# Equivalence at the partition's pins of the surviving mutants in its RTL,
+# sign-off's draw at both levels, under each mutant's shortest reset pulse
+MUTANT_PROOFS      = port-18 port-98 top-21
+MUTANT_PROOFS_WORK = $(CURDIR)/build/mutant_proofs
+
+.PHONY: mutant-proofs mutant-proofs-case
+
+# One proof a job, each on one thread
+mutant-proofs:
+	$(MAKE) --no-print-directory -k -j3 $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+mutant-proof-%:
+	$(PYTHON_EXE) scripts/mutant_proof.py --mutant $* --work $(MUTANT_PROOFS_WORK)/$*
+
+# With one-cycle reset pulses allowed, top-21 must differ at the pins
+mutant-proofs-case:
+	mkdir -p $(MUTANT_PROOFS_WORK)
+	! $(PYTHON_EXE) scripts/mutant_proof.py --mutant top-21 --reset-cycles 1 \
+	    --work $(MUTANT_PROOFS_WORK)/case > $(MUTANT_PROOFS_WORK)/case.log
+	grep 'top-21 differs at the pins' $(MUTANT_PROOFS_WORK)/case.log
+
 # Constraints and taps before routing: the partition on its placed
 # database, the top on its synthesized netlist. Both need the placed
 # partition, and the top also its abstract.
