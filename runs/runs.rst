@@ -81,6 +81,9 @@ R35    hre_port, same as R34         sign-off (20)  +31.0      0            +5.2
 R35    kenton_hre, aligned M7 grid   sign-off (20)  +11.5      0            +15.7      0         0      168,142 die
 R35    both levels, flat             flat timing    +11.5      0            +7.7       --        --     --
 R35    both levels, flat again (21)  flat timing    +5.3       0            +7.7       --        --     --
+R36    hre_port, repeat of R35       sign-off (22)  +31.0      0            +5.2       --        0      17,748 die
+R36    kenton_hre, repeat of R35     sign-off (22)  +11.5      0            +15.7      0         0      168,142 die
+R36    both levels, flat             flat timing    +5.3       0            +7.7       --        --     --
 =====  ============================  =============  =========  ===========  =========  ========  =====  ================
 
 (1) Ideal clock, before the tree and hold repair.
@@ -148,3 +151,7 @@ R35    both levels, flat again (21)  flat timing    +5.3       0            +7.7
      before the constraints, as sign-off reads them (``c22d24a``): the SDC's reference
      register is then chosen on extracted clock wires. Every mode and corner passes;
      the receive valids into the north partitions are the worst setup paths (+5.3 ps).
+(22) ``make signoff NUM_CORES=14`` from a clean clone of ``ece27ff``, neither moved on
+     nor continued by hand. Both levels ``SIGNOFF PASS`` at the first sign-off, every
+     figure of ``runs/signoff.csv`` equal to R35's, every final check and
+     ``make views-derates`` passing.

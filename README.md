@@ -39,9 +39,12 @@ Release 1.2 is commit `70b8edf` with run R35: the hand-off views, the figures be
 the integration notes come from it. Later commits change documents and records, add
 one trial script outside the build, end the flat interface report's bus segments
 at the receiver's first cell input (`make flat-interfaces`, outside `make signoff`),
-and add `make views-derates` to `make signoff` after the views (`ece27ff`). On R35's
-databases it ended `VIEWS DERATES SAME` and its case failed as it must.
-Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
+add `make views-derates` to `make signoff` after the views (`ece27ff`), and add
+`make mutant-proofs` outside the build (`e2affa1`). R36 (record R36), a `make signoff`
+from a clean clone of `ece27ff` at 14 threads, repeated R35: both levels ended
+`SIGNOFF PASS` at their first sign-off, every figure of `runs/signoff.csv` is
+unchanged, the top's final netlist is identical, and every final check passed, with
+`VIEWS DERATES SAME` and a failing case as it must. Releases 1.0 (`3773a92`, R26) and 1.1 (`1c3c487`, R31) were not signed off, and 1.2
 supersedes both.
 
 ## Targets and results
@@ -49,7 +52,7 @@ supersedes both.
 The figures below come from run R35, the `make signoff` described above, run to its
 end at commit `2d404a9`, with the top's sign-off run again at `70b8edf`; the top's
 figures are from the routed top after its ECO. The partition's stages repeated R34's
-exactly, so its figures equal R34's. Slow
+exactly, so its figures equal R34's, and R36 at `ece27ff` repeated every figure. Slow
 corner for setup, fast corner for hold, 5% derates and the specification's
 uncertainty. Power and IR drop are taken at full load. Figures that rest on the SRAMs'
 typical-only views are estimates.
@@ -170,21 +173,34 @@ Open:
   hold at the slow corner, and 30 hold buffers with every signal net routed again
   (37 minutes) gave +19.8 ps at sign-off. In R35 the trim left hold met and changed no
   wire.
-- Surviving mutants. Partition: the reset terms 18 and 98 are hidden by the resets that
-  follow them or show only with a reset pulse shorter than the specification's two
-  cycles, and 101 is masked by the data qualifier. 108 (the reset term of the registered
-  `tbl_err`) is equivalent at the die pins: `tbl_err` differs only in a reset cycle in
-  which `tbl_ack` is 0, it passes the station and the row stage beside `tbl_ack` with the
-  same reset, and the table master reads it only as `tbl_ack & tbl_err` of the same
-  partition. Top (R35, as in R34): 30 (bit 42 of a counter's snapshot stuck at 0) needs
-  2^42 events; 21 (the reset term of a partition's `rewrite_valid` stuck off, drawn from
-  the partition's RTL that the top's bench runs) is hidden, as reasoned from the RTL and
-  not proved: the mutant's `rewrite_valid` differs only in the cycle after the first
-  cycle of a partition reset, and that reset lasts at least two cycles, so `hre_crc`
-  clears its own valid, its data registers load a beat that no valid ever reads, and
-  the root clock gate that `rewrite_valid` also feeds is held open by the reset itself.
-  98 (the master's broadcast enable inverted) is equivalent at the pins, because the
-  access fields are held stable from before an access starts to its end.
+- Surviving mutants. `make mutant-proofs` at `e2affa1` checks the three that lie in
+  the partition's RTL for sequential equivalence at the partition's pins and SRAM
+  ports, from a start of zeros in both copies, with the SRAM read data free and the
+  root clock gate taken as the enable of its registers (Yosys and ABC, 25 minutes a
+  mutant at most). It ends failing, since two of the three stay undecided.
+  - Top 21 (the reset term of a partition's `rewrite_valid` stuck off, drawn from the
+    partition's RTL that the top's bench runs) is proved equivalent with every core
+    reset pulse at the partition at least two cycles long, and the interface
+    specification gives the partition's `rst_n` at least five. With one-cycle pulses
+    the check finds the difference, which is the target's case.
+  - Partition 98 (the reset term of `stage_valid` stuck off) is not equivalent with
+    two-cycle pulses at the partition: after such a reset, valids left in the five
+    lookup stages leave on `core_valid` (`scripts/mutant_proof.py --mutant port-98
+    --reset-cycles 2`, and a 10-cycle bounded check run by hand). With the partition's
+    five-cycle pulses the proof stayed undecided, also with eight cycles of register
+    correspondence. It is hidden at the die pins only because every partition reset
+    lasts at least five cycles, which is reasoned from the RTL and not proved.
+  - Partition 18 (the reset term of `flit_edge` stuck off) stayed undecided with
+    five-cycle pulses, and 20 more minutes of property-directed reachability on the
+    reduced problem with two-cycle pulses did not decide it either.
+  - The rest are reasoned from the RTL and not proved. Partition 101 is masked by the
+    data qualifier. Partition 108 (the reset term of the registered `tbl_err`) is
+    equivalent at the die pins: `tbl_err` differs only in a reset cycle in which
+    `tbl_ack` is 0, it passes the station and the row stage beside `tbl_ack` with the
+    same reset, and the table master reads it only as `tbl_ack & tbl_err` of the same
+    partition. Top 30 (bit 42 of a counter's snapshot stuck at 0) needs 2^42 events.
+    Top 98 (the master's broadcast enable inverted) is equivalent at the pins, because
+    the access fields are held stable from before an access starts to its end.
 
 ## Tools
 
@@ -211,6 +227,7 @@ KLayout and Python 3.
 | `make flat-interfaces`, `make port-interfaces`, `make interfaces-case` | Worst slack of each partition interface group and each bus of the bus plan with its top-level delay, in flat timing and in the partition alone, on the sign-off folders on hand (outside `make signoff`); the case must fail on a group that names no pin and on a missing sign-off folder |
 | `make views`, `make views-case` | Hand-off views of both levels from their final databases in `build/views` (GDS, abstract LEF, Liberty and SPEF for each corner, netlist, SDC for each mode), read back in OpenROAD at every mode and corner; the case must fail on a top LEF without one pin |
 | `make views-derates`, `make views-derates-case` | The top's slow view written again without the SDC's derates, from the database and slow parasitics of `make views`, compared byte for byte with the flow's own slow view (in `make signoff`, after `make views`); the case must fail with the fast view as the reference |
+| `make mutant-proofs`, `make mutant-proofs-case` | Sequential equivalence at the partition's pins and SRAM ports of each surviving mutant in the partition's RTL (`tests/cases/surviving_mutants.txt`) against the RTL, from a start of zeros, with every core reset pulse at the partition at least the mutant's given length, in Yosys and ABC (about 5 to 25 minutes a mutant, outside the test command and `make signoff`); the case must find `top-21` different with one-cycle reset pulses |
 | `make power`, `make power-case` | Idle-to-full standard-cell power from the workload's two phases, replayed on the netlists of both levels at the typical corner (about 30 minutes, outside the test command) |
 
 `build/` holds every result and is never committed.
