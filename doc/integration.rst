@@ -363,7 +363,8 @@ The following points limit what the views show.
   delay of the delay cell behind the pin, which only flat timing showed.
 * The Liberty views carry no on-chip variation. The top's slow view written without the
   SDC's derates equals the view written with them, byte for byte (``make views-derates``
-  at ``ece27ff`` on R35's databases). The chip's derates apply to the block's arcs.
+  at ``ece27ff`` on R35's databases, and in R36). The chip's derates apply to the
+  block's arcs.
 * The flow's timing model step takes the maximum clock tree path of ``clk`` from the
   network delay of the latest sink, a partition's clock pin, and leaves out the
   partition's internal latency. In R35 the step's own views gave 468.0 to 484.5 ps at

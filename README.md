@@ -188,11 +188,12 @@ Open:
     lookup stages leave on `core_valid` (`scripts/mutant_proof.py --mutant port-98
     --reset-cycles 2`, and a 10-cycle bounded check run by hand). With the partition's
     five-cycle pulses the proof stayed undecided, also with eight cycles of register
-    correspondence. It is hidden at the die pins only because every partition reset
+    correspondence and with 30 more minutes of property-directed reachability on the
+    reduced problem. It is hidden at the die pins only because every partition reset
     lasts at least five cycles, which is reasoned from the RTL and not proved.
   - Partition 18 (the reset term of `flit_edge` stuck off) stayed undecided with
-    five-cycle pulses, and 20 more minutes of property-directed reachability on the
-    reduced problem with two-cycle pulses did not decide it either.
+    five-cycle pulses, also with 30 more minutes of property-directed reachability on
+    the reduced problem (and 20 minutes with two-cycle pulses).
   - The rest are reasoned from the RTL and not proved. Partition 101 is masked by the
     data qualifier. Partition 108 (the reset term of the registered `tbl_err`) is
     equivalent at the die pins: `tbl_err` differs only in a reset cycle in which
